@@ -54,9 +54,12 @@ Lane count
 256-element banks. At 4 lanes each lane serves 256 elements and a frame of 512 words leaves in 512
 cycles (3.9 us). At 2 lanes each lane alternates two banks and a frame takes 1,024 cycles (7.7 us),
 which is still inside the 20 us regeneration budget. The RTL elaborates for both values. The value
-is chosen from the first synthesis at ``LANES`` = 4 as the one whose cell count is nearest 32,000,
-and only that value is verified and signed off. The counts are recorded in the run record of the
-first synthesis (runs/).
+was to be the one whose cell count at first synthesis came nearest the estimate of about 32,000
+standard cells. Two lanes give 30,468 cells and four give 38,519 (run s01), but only four lanes meet
+the frame of 512 cycles that the locked limits hold, so ``LANES`` stays 4, and only that value is
+verified and signed off. The planned size is therefore 38,414 synthesized cells at ``LANES`` = 4 (the
+frozen netlist of run f01), not 32,000. The specification's ceiling on size is 64,000 cells, twice the
+estimate, because synthesis settings alone move a cell count by half.
 
 Clocks and resets
 -----------------
@@ -165,7 +168,7 @@ over the core area less the macros and the keep-out. The chip's process monitor 
 corner, one fifth of the core width by one quarter of its height, with a placement blockage and a
 routing blockage on every layer.
 
-The outline is derived from the placed netlist. With 821,825 um2 of standard cells (scan flops in,
+The outline was derived from the placed netlist. With 821,825 um2 of standard cells (scan flops in,
 run p01), 53% needs 1,550,600 um2 of free core. The macros take 570,700 um2 and the keep-out one
 twentieth of the core, so the core is (1,550,600 + 570,700) / 0.95 = 2,233,000 um2, which at 1.5:1 is
 1,830 x 1,220 um. On the placement grid this gives a core of 1,825.44 x 1,217.16 um (53.39%) and a
@@ -234,8 +237,11 @@ RTL freeze
 
 The RTL is frozen at commit de0b73c, after the first whole sign-off run (run f01) called for no RTL
 change. The outline that the 53% starting utilization gives on the frozen netlist is a die of
-1,840.80 x 1,232.28 um (2.268 mm2) with a core of 1,825.44 x 1,217.16 um and a keep-out of
-365 x 304 um in the north-east corner of the core. Later RTL changes need a reason from a report, a
+1,840.80 x 1,232.28 um (2,268,381 um2) with a core of 1,825.44 x 1,217.16 um and a keep-out of
+365 x 304 um in the north-east corner of the core. The floorplan script takes these figures as they
+stand, and no longer derives the outline from the netlist, so later synthesis or repair changes do
+not move the die. The utilization figure then reports the starting utilization on this outline, which
+must lie within one row of the core (6,900 um2, 0.45% of the free core) of 53%. Later RTL changes need a reason from a report, a
 review or a failing test.
 
 Setup margins by stage

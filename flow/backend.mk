@@ -97,7 +97,7 @@ picture-final: $(BUILD_DIR)/final/bsu_final.def
 		|| { tail -20 $(BUILD_DIR)/picture_final.log; exit 1; }
 
 # each figure script must reject a broken input
-test-backend-checks: $(FINAL) $(BUILD_DIR)/route_global_slow.spef
+test-backend-checks: $(FINAL) $(BUILD_DIR)/route_global_slow.spef $(BUILD_DIR)/stitch.odb
 	mkdir -p $(BUILD_DIR)/tests
 	CASE_DB=$(BUILD_DIR)/final/bsu_final.odb CASE_OUT=$(BUILD_DIR)/tests \
 		$(call backend_layout,tests/cases/bad_clock_tree.tcl,$(BUILD_DIR)/tests/bad_clock_tree.log)
@@ -107,6 +107,11 @@ test-backend-checks: $(FINAL) $(BUILD_DIR)/route_global_slow.spef
 	if MEASURE_DB=$(BUILD_DIR)/tests/unplaced.odb $(call backend_run,flow/measure_utilization.tcl,$(BUILD_DIR)/tests/measure_utilization.log); \
 		then echo "the utilization figure passed unplaced cells"; exit 1; fi
 	grep -q "cells of .* are not placed" $(BUILD_DIR)/tests/measure_utilization.log
+	CASE_DB=$(BUILD_DIR)/stitch.odb CASE_OUT=$(BUILD_DIR)/tests \
+		$(call backend_layout,tests/cases/sparse_placement.tcl,$(BUILD_DIR)/tests/sparse_placement.log)
+	if MEASURE_DB=$(BUILD_DIR)/tests/sparse.odb $(call backend_run,flow/measure_utilization.tcl,$(BUILD_DIR)/tests/measure_sparse.log); \
+		then echo "the utilization figure passed a core a fifth emptier"; exit 1; fi
+	grep -q "off the starting utilization" $(BUILD_DIR)/tests/measure_sparse.log
 	sed -f tests/cases/bad_estimate.sed $(BUILD_DIR)/route_global_slow.spef > $(BUILD_DIR)/tests/bad_estimate.spef
 	if $(PYTHON_EXE) flow/measure_rc.py --estimate $(BUILD_DIR)/tests/bad_estimate.spef --extracted $(EXTRACTED_SPEF) \
 		--def $(BUILD_DIR)/final/bsu_final.def > $(BUILD_DIR)/tests/measure_rc.log 2>&1; \

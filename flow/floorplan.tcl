@@ -8,53 +8,21 @@ foreach lef $macro_lefs { read_lef $lef }
 read_verilog $build/synth/bsu_synth.v
 link_design bsu
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { expr {double($value) / $::dbu} }
 proc dbu {value} { expr {round($value * $::dbu)} }
 proc snap {value step} { expr {floor($value / $step + 1e-9) * $step} }
 
-# cell area with scan flops in
-# Flops are counted at the area of the scan flop that replaces them, and
-# scan_en gets a buffer for every eight loads at each level of its tree.
-set db [ord::get_db]
-proc master_area {name} {
-  set master [$::db findMaster $name]
-  expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
-}
-set cell_area 0.0
-set macro_area 0.0
-set flop_count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + [master_area [$master getName]]}]
-    continue
-  }
-  set name [$master getName]
-  if {[dict exists $scan_twins $name]} {
-    set name [dict get $scan_twins $name]
-    incr flop_count
-  }
-  set cell_area [expr {$cell_area + [master_area $name]}]
-}
-set scan_buffers 0
-for {set loads $flop_count} {$loads > 1} {set loads [expr {($loads + 7) / 8}]} {
-  incr scan_buffers [expr {($loads + 7) / 8}]
-}
-set cell_area [expr {$cell_area + $scan_buffers * [master_area sg13g2_buf_2]}]
-
-# core outline
-# Utilization is cell area over the core less the macros and the keep-out.
-# The core is 1.5 times as wide as it is high, and the keep-out takes one
-# fifth of its width and one quarter of its height.
-set utilization 0.53
-set aspect 1.5
-set core_area [expr {($cell_area / $utilization + $macro_area) / (1.0 - 1.0 / 20.0)}]
+# frozen outline
+# The outline is the one frozen with the RTL, set from the 53% starting
+# utilization of the frozen netlist. It stays fixed whatever later
+# synthesis or repair changes do to the cell area.
 set site_width 0.48
 set row_height 3.78
-set core_height [snap [expr {sqrt($core_area / $aspect)}] $row_height]
-set core_width [snap [expr {$core_height * $aspect}] $site_width]
+set core_width 1825.44
+set core_height 1217.16
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -68,7 +36,7 @@ set core_left [microns [$core xMin]]
 set core_bottom [microns [$core yMin]]
 set core_right [microns [$core xMax]]
 set core_top [microns [$core yMax]]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 
 # keep-out, north-east corner
 set keepout_left [snap [expr {$core_right - $core_width / 5.0}] $site_width]

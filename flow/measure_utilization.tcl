@@ -41,5 +41,16 @@ foreach blockage [$block getBlockages] {
 if {$keepout_area == 0.0} { error "utilization: $database has no keep-out blockage" }
 
 set free [expr {[area $core] - $macro_area - $keepout_area}]
-puts [format "utilization: %.2f%% (cells %.0f um2 over %.0f um2 of core less macros and keep-out)" \
-  [expr {100.0 * $cell_area / $free}] $cell_area $free]
+set utilization [expr {$cell_area / $free}]
+
+# starting utilization on the frozen outline
+# The outline was set in whole rows from 53%, so the figure may stand off
+# it by the area of one row of the core.
+set target 0.53
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set tolerance [expr {[$core dx] / double($dbu) * $row_height / $free}]
+set verdict [expr {abs($utilization - $target) <= $tolerance ? "pass" : "FAIL"}]
+puts [format "utilization: %.2f%% (cells %.0f um2 over %.0f um2 of core less macros and keep-out), target %.0f%% within %.2f%%, %s" \
+  [expr {100.0 * $utilization}] $cell_area $free [expr {100.0 * $target}] [expr {100.0 * $tolerance}] $verdict]
+if {$verdict ne "pass"} { error "utilization: [format %.2f%% [expr {100.0 * $utilization}]] is off the starting utilization of the outline" }

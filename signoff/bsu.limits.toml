@@ -70,3 +70,8 @@ max = 512
 [[goal]]
 figure = "bench_max_track_latency_cycles"
 max = 320
+
+[[goal]]
+figure = "die_area_um2"
+min = 2268380
+max = 2268382
