@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 -include flow/backend.mk
+include flow/defaults.mk
 include tests/checks.mk
 
 SIGNOFF_OUT := build/signoff
@@ -20,6 +21,7 @@ help:
 	@echo "ci                what continuous integration runs"
 	@echo "signoff           every stage to GDS and the whole sign-off run"
 	@echo "views             hand-off views: LEF, Liberty by corner, netlist, SPEF, SDC, GDS"
+	@echo "defaults          cell lists, layer RC, tracks and stage margins for the blocks that follow"
 
 # model and unit benches
 model-test:

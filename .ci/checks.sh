@@ -42,6 +42,7 @@ step bench make bench
 
 # trial flow to global placement, its checks, equivalence and early sign-off
 step flow make flow-ci
+step defaults make defaults test-defaults
 
 # scan shift through every chain and known outputs after reset, each with its rejected bad input
 step x_check make x-check test-x-check
