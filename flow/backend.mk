@@ -23,7 +23,7 @@ KLAYOUT_TECH := $(KIT)/libs.tech/klayout/tech/sg13g2.lyt
 FAST_LIBS := $(call view,lib,sg13g2_stdcell_fast_1p32V_m40C.lib) \
 	$(foreach macro,$(MACROS),$(call view,lib,$(macro)_fast_1p32V_m55C.lib))
 BACKEND_INPUTS := $(STAGE_INPUTS) $(SETUP) $(CONSTRAINTS) $(FAST_LIBS) $(EXTRACTION_RULES) \
-	flow/stage_timing.tcl tools/layout_hooks.tcl
+	flow/stage_timing.tcl flow/margins.tcl tools/layout_hooks.tcl
 FINAL := $(addprefix $(BUILD_DIR)/final/bsu_final,.odb .def .v _pg.v .spef _slow.spef _fast.spef)
 
 # sign-off's own extraction, once a sign-off run has made it; the
@@ -122,3 +122,37 @@ test-backend-checks: $(FINAL) $(BUILD_DIR)/route_global_slow.spef $(BUILD_DIR)/s
 		then echo "the WNS figure passed a record without figures"; exit 1; fi
 	grep -q "does not begin with a stage record" $(BUILD_DIR)/tests/measure_wns.log
 	@echo "figure scripts reject the broken inputs"
+
+# worst setup paths at global route against the same paths extracted
+# Sign-off's slow-corner extraction is taken once a sign-off run has made
+# it, else the flow's own. The flow's own is the second column either way.
+SIGNOFF_SLOW_SPEF := build/signoff/bsu/parasitics/slow_1p08V_125C.spef
+EXTRACTED_SLOW_SPEF = $(firstword $(wildcard $(SIGNOFF_SLOW_SPEF)) $(BUILD_DIR)/final/bsu_final_slow.spef)
+PATHS_DIR = $(BUILD_DIR)/paths
+PATHS_THREADS := 4
+
+# $(call paths_layout,SIDE,SPEF,NAME) times one side of the comparison
+paths_run = PATHS_SIDE=$(1) PATHS_SPEF=$(2) PATHS_LIST=$(PATHS_DIR)/paths.txt PATHS_OUT=$(PATHS_DIR)/$(3).txt \
+	FLOW_THREADS=$(PATHS_THREADS) $(LAYOUT_TOOL) -exit -no_init -threads $(PATHS_THREADS) -log $(PATHS_DIR)/$(3).log \
+	flow/compare_paths.tcl > /dev/null 2>&1
+paths_layout = $(paths_run) || { tail -5 $(PATHS_DIR)/$(3).log; exit 1; }
+compare_paths = $(PYTHON_EXE) flow/compare_paths.py --global-route $(PATHS_DIR)/global.txt \
+	--extracted $(PATHS_DIR)/$(1).txt --second $(PATHS_DIR)/flow.txt --out $(2)
+
+.PHONY: compare-paths test-compare-paths
+compare-paths: $(BUILD_DIR)/reports/compare_paths.txt
+$(BUILD_DIR)/reports/compare_paths.txt: flow/compare_paths.tcl flow/compare_paths.py $(BACKEND_INPUTS) \
+		$(BUILD_DIR)/route_global.odb $(FINAL) $(EXTRACTED_SLOW_SPEF)
+	mkdir -p $(PATHS_DIR) $(@D)
+	$(call paths_layout,global,,global)
+	$(call paths_layout,final,$(EXTRACTED_SLOW_SPEF),extracted)
+	$(call paths_layout,final,$(BUILD_DIR)/final/bsu_final_slow.spef,flow)
+	$(call compare_paths,extracted,$@)
+
+# the comparison must reject an extraction cut between two nets
+test-compare-paths: $(BUILD_DIR)/reports/compare_paths.txt
+	awk '/^\*D_NET/ && ++nets > 100 { exit } { print }' $(EXTRACTED_SLOW_SPEF) > $(PATHS_DIR)/cut.spef
+	if $(call paths_run,final,$(PATHS_DIR)/cut.spef,cut); then \
+		echo "the path comparison timed a cut extraction"; exit 1; fi
+	grep -q "has no parasitics in" $(PATHS_DIR)/cut.log
+	@echo "the path comparison rejects a cut extraction"
