@@ -12,3 +12,10 @@ proc build_clock_tree {max_skew args} {
 proc estimate_from_rules {rules} {
   set_extraction_rules_file $rules
 }
+
+# crowding factors of a layer's wire estimate
+# The layout tool prices a wire between a lone and a crowded factor of the
+# layer's value. Used only by the RC study of the global-route estimate.
+proc set_layer_crowding {layer lone crowded} {
+  set_layer_rc -layer $layer -crowding [list $lone $crowded]
+}
