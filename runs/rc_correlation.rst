@@ -26,6 +26,22 @@ SPEF precedes. This second estimate is the reference of attempt 2.
 
 With a tolerance of 20% the flow's estimate reaches 83.9% of the same nets.
 
+The script now also gives the total capacitance that the driver sees, the
+wire and the load pins. Both files declare ``PIN_CAP NONE``, so the pin
+capacitance of the slow-corner Liberty is added to both sides alike. On run
+f03 (``build/snap_f03``, with sign-off's typical-corner extraction) it gives::
+
+    rc correlation, total capacitance: 69.2% of 7969 nets over 100 um within 10%, median ratio 1.003,
+    pins 24.2% of the total in the median, 0 nets with other pins in the estimate,
+    0 with an output port and no port load, not the verdict
+    rc correlation: 53.1% of 7969 nets over 100 um within 10% (limit 90%), median ratio 1.005,
+    0 not compared, extraction build/snap_f03/signoff_parasitics/typ_1p20V_25C.spef, FAIL
+
+On the copies the total reaches 69.5% (median ratio 1.002). The verdict stays
+on the wire capacitance. The pin load is exact and the same on both sides, so
+it tells nothing of the estimate and only shrinks its error by the pins'
+share of the total.
+
 Comparison check
 ----------------
 
@@ -146,9 +162,165 @@ Result
 
 The target is missed. The best estimate remains the flow's own, from the
 extraction rules, at 53.6%. None of the three attempts was wired into the
-flow, and ``flow/measure_rc.py`` and its bad-input test are unchanged. The
-spread comes from the neighbours that the detailed route gives each net, and
-the global route holds no information that predicts it on this design.
+flow, and the verdict of ``flow/measure_rc.py`` and its bad-input test are
+unchanged. The spread comes from the neighbours that the detailed route
+gives each net, and the global route holds no information that predicts it
+on this design.
+
+Scripts
+-------
+
+The scratch scripts of ``build/rc`` were rewritten as the four scripts
+below, which import the SPEF and DEF parsing of ``flow/measure_rc.py``. The
+Python scripts take their files as arguments. The layout script takes them
+from the environment, as the flow's other layout scripts do, and its
+``BUILD_DIR`` gives only the set-up, which is the same in ``build/bsu`` and
+in the snapshot.
+
+==============================  ==========================================  ======================================
+Script                          Scratch scripts it replaces                 Gives
+==============================  ==========================================  ======================================
+``flow/rc_study_estimate.tcl``  ``session.tcl``, ``base.tcl``, ``opt.tcl``  estimate and route guides of a database
+``flow/rc_study_spread.py``     ``an1.py`` to ``an3.py``, ``look.py``,      comparison check, cause, spread of an
+                                ``pins.py``, ``quick.py``                   estimate
+``flow/rc_study_guides.py``     ``feat.py``, ``own.py``                     attempt 1
+``flow/rc_study_parallel.py``   ``parallel.py``, ``reg3.py``, ``reg.py``    attempt 3
+==============================  ==========================================  ======================================
+
+On the copies they were run in ``build/rcstudy_work/f01`` as follows, and
+on run f03 with the snapshot's database, SPEF, DEF and extraction in
+``build/rcstudy_work/f03``::
+
+    RC_DB=build/rc/route_global.odb RC_SPEF=build/rcstudy_work/f01/rules.spef \
+      RC_GUIDES=build/rcstudy_work/f01/guides.txt RC_CROWDING=none \
+      BUILD_DIR=build/snap_f03/bsu FLOW_THREADS=4 \
+      LAYOUT -exit -no_init -threads 4 -log rules.log flow/rc_study_estimate.tcl
+    $PYTHON_EXE flow/measure_rc.py --estimate ESTIMATE \
+      --extracted build/rc/extracted_typ.spef --def build/rc/final.def
+    $PYTHON_EXE flow/rc_study_spread.py --estimate ESTIMATE \
+      --extracted build/rc/extracted_typ.spef --def build/rc/final.def
+    $PYTHON_EXE flow/rc_study_guides.py --guides build/rcstudy_work/f01/guides.txt \
+      --estimate build/rcstudy_work/f01/rules_slow.spef \
+      --extracted build/rc/extracted_typ.spef --def build/rc/final.def
+
+``LAYOUT`` is the layout tool of the tools' make include. It writes the
+estimate once for each corner (``rules_slow.spef`` and ``rules_fast.spef``,
+which are the same). ``RC_CROWDING=rules`` gives attempt 2, and ``"1 1"`` or
+``"0.7 1.4"`` its two probes. ``flow/rc_study_parallel.py`` takes the
+arguments of ``flow/rc_study_guides.py``. ESTIMATE is the flow's
+``route_global_slow.spef`` or one written by the layout script.
+
+The crowding factors are set through a procedure ``set_layer_crowding LAYER
+LONE CROWDED`` of the layout hooks, because the option behind it belongs to
+one tool (Tools, section Global-route estimates), and the script stops with
+an error without it. The runs below used the same procedure defined outside
+the repository, before it was added to the hooks. Every estimate that the layout script wrote
+from the copied database is byte for byte the file of the same attempt in
+``build/rc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure in this record
+     - Script, estimate
+     - Copies (f01), now
+     - Snapshot of f03
+   * - starting point, 53.6% of 7,898 nets, median ratio 1.003
+     - ``measure_rc.py``, the flow's
+     - made again, same
+     - 53.1% of 7,969, 1.005
+   * - starting point, re-made estimate, 53.6%, median ratio 1.005
+     - ``rc_study_estimate.tcl`` (``none``), ``measure_rc.py``
+     - made again, same (file identical to ``base_slow.spef``)
+     - 53.2%, 1.007
+   * - 83.9% within 20%
+     - ``measure_rc.py --tolerance 20``, the flow's
+     - made again, same
+     - 83.9%
+   * - ``PIN_CAP NONE`` in both files, the same pins on all 7,898 nets,
+       ground plus coupling over the total 1.000
+     - ``rc_study_spread.py``, the flow's
+     - made again, same
+     - same, on 7,969 nets
+   * - no via capacitance in the extraction rules
+     - none, read from the rules
+     - cannot be made by a script; the rules file holds no via entry
+     -
+   * - typical extraction not scaled, slow by 1.12; the estimate's slow and
+       fast files identical
+     - none, checked by hand
+     - not made again, because the copies hold the typical extraction only;
+       the estimate's files are identical
+     - slow 1.12 and fast 0.88 times typical on every net; the estimate's
+       files are identical
+   * - extracted 0.122 to 0.218 fF/um, correlation 0.92 with the coupling
+       share of 5% to 62%
+     - ``rc_study_spread.py``, re-made
+     - made again, same
+     - 0.122 to 0.217, 0.92, 5.4% to 61.6%
+   * - estimate 0.123 to 0.214 fF/um, correlation 0.77, ratio 0.84 to 1.20
+     - ``rc_study_spread.py``, re-made
+     - made again, same (the flow's gives 0.123 to 0.213 and 0.76)
+     - 0.123 to 0.213, 0.77, 0.841 to 1.204
+   * - table of coupling share
+     - ``rc_study_spread.py``, re-made
+     - made again, same (the flow's gives 44.6%, 55.5%, 55.8%, 59.1%)
+     - 42.6%, 55.0%, 56.6%, 59.6% within 10%, medians 1.115, 1.014,
+       0.970, 0.939
+   * - 748 nets over 800 um from 0.876 to 1.195, 100 to 200 um from 0.819
+       to 1.199
+     - ``rc_study_spread.py``, re-made
+     - made again, same
+     - 732 nets from 0.887 to 1.215, 0.821 to 1.196
+   * - routed lengths fit on all nets, 30.3%
+     - ``rc_study_spread.py``
+     - made again, same
+     - 30.4%
+   * - halves of 3,949 nets; rules row of the attempts table, 53.6%, 1.003,
+       0.840 to 1.203
+     - ``rc_study_guides.py``; ``rc_study_spread.py``, the flow's
+     - made again, same
+     - 3,984 and 3,985; 53.1%, 1.005, 0.840 to 1.204
+   * - attempt 1, 43.9% and 50.6%; with crossings 45.5% and 50.2%; medians
+       and spreads of the table
+     - ``rc_study_guides.py``, re-made
+     - made again, same
+     - 43.7% and 51.8%; 44.1% and 51.1%
+   * - attempt 1, length alone 31.2% and 22.6%; 15 and 17 tracks; usage
+       correlation 0.72 and -0.13
+     - ``rc_study_guides.py``, re-made
+     - made again, same
+     - 31.3% and 22.2%; same tracks; 0.72 and -0.12
+   * - attempt 2, 23.1%, 0.811, 0.636 to 1.018; correlation -0.52 to
+       -0.19; factor table
+     - ``rc_study_estimate.tcl`` (``rules``), ``rc_study_spread.py``
+     - made again, same (file identical to ``crowd_rules_slow.spef``)
+     - 23.3%, 0.811, 0.637 to 1.011; -0.52 to -0.18; same factors
+   * - attempt 2 probes, 28.9% and 46.4%
+     - ``rc_study_estimate.tcl`` (``"1 1"``, ``"0.7 1.4"``),
+       ``rc_study_spread.py``
+     - made again, same (files identical to ``nofit_11_slow.spef`` and
+       ``nofit_wide_slow.spef``)
+     - 29.5% and 45.8%
+   * - attempt 3, 56.0% and 50.7% fit, 50.7% and 52.5% checked; no term
+       over 0.16
+     - ``rc_study_parallel.py``, re-made
+     - made again, same (largest term 0.154)
+     - 56.0% and 50.1% fit, 50.0% and 53.7% checked; largest term 0.139
+
+The centered spread of attempt 2 (0.78 to 1.26) is its spread over its
+median. On the copies the rules estimate itself gives 51.3% on the east half
+and 56.0% on the west, so attempts 1 and 3 also stay below it half by half.
+
+Some scratch files, and parts of others, were not kept. ``an3.py`` stops
+with an undefined name after its correlations, and ``help.tcl`` and
+``h2.tcl`` only print the tool's help. ``reg.py`` also fit a correction with per-layer terms (52.2% and
+55.1% checked), which this record does not give. The SPEF files
+``crowd_11``, ``crowd_wide``, ``fit_11`` and ``fit_wide`` are identical to
+the rules estimate, because their factors were set while the rules were in
+force. ``model_openroad`` and ``crowd_rules_centers``, the two other estimate
+modes of the tool notes, give 26.3% each with ``rc_study_spread.py``, and the
+commands that made them were not kept.
 
 Failed or not checked
 ---------------------
@@ -159,5 +331,5 @@ Failed or not checked
   are not independent designs.
 - The estimate before repair at global route, and the slow and fast files of
   sign-off's extraction, were not compared.
-- The scripts of the attempts stay in ``build/rc`` and are not part of the
-  flow.
+- The scripts of the attempts are not part of the flow. Section Scripts
+  gives their kept versions.
