@@ -155,3 +155,14 @@ the plan and the requirements, and P1 from the first global route, which changed
      - The west channel is 110 um wide and a 100 um gap separates each row's position and trim macros.
        The floorplan check counts the gaps as regions of their own.
      - global route with no overflow on every layout run; floorplan check in CI
+   * - F1
+     - In the first whole sign-off run (f01) the synchronized core reset reached the multiply-accumulate
+       operands through a chain of 33 buffers that slew repair built, and their recovery check was the
+       worst setup end (7.89 ns against about 8.0 ns). The reset went to the engine's datapath
+       registers, which never need it.
+     - minor
+     - The wide data registers that are used only after a qualifier that is reset has loaded them lost
+       their reset (724 flops, table in the Beam-steering unit specification, section RTL freeze). The layout flow takes its own
+       part of the fix.
+     - every bench run in both simulators, compared with the model, and the engine unit check;
+       the four-state reset check; recovery slack in the next whole sign-off run

@@ -467,9 +467,8 @@ The covariance program follows the measurement program in the same ROM run,
 so the two issue for 250 cycles together. A program end is followed by four
 drain cycles before the next program can start, so that its last write and
 its commit have landed before the next program fetches with the new bank
-selects. The listing of every program, generated from ``model/programs.asm``
-by the assembler, with the temporaries live in each cycle, is in
-the program listing (``doc/engine_programs.rst``).
+selects. The assembler generates the program listing from ``model/programs.asm``,
+with every program and the temporaries live in each cycle.
 
 Scheduling
 ----------

@@ -5,8 +5,7 @@ The beam-steering unit (``bsu``) is seen from outside through five interfaces: t
 monopulse inputs on the west edge, the weight stream on the east edge, the AHB-Lite control port and
 the interrupt on the north edge, and the test ports on the south edge. This document specifies what
 is seen at those ports and in the host-visible registers, fully enough to verify the block from its
-pins. The arithmetic of the attitude engine is specified in the attitude engine specification
-(doc/engine.rst), and the arithmetic of the lanes in section `Weight computation`_.
+pins. The arithmetic of the attitude engine is specified in the Attitude engine specification, and the arithmetic of the lanes in section `Weight computation`_.
 
 Clocks and resets
 -----------------

@@ -8,10 +8,10 @@ monopulse error, rotates two host line-of-sight vectors into the array frame, an
 true-time delay, a phase and a gain for every element and both beams. It is one flat block in IHP
 SG13G2 with eight single-port SRAM macros, closed at 133 MHz at the slow corner (1.08 V, 125 C).
 
-The ports, registers and the behaviour seen at them are specified in the interface document
-(doc/interface.rst). The attitude engine, its instruction set, programs, number formats and latency
-are specified in the attitude engine specification (doc/engine.rst). This document covers the units,
-the clocking, the timing budgets and the floorplan.
+The ports, registers and the behaviour seen at them are specified in the Beam-steering unit
+interface. The attitude engine, its instruction set, programs, number formats and latency are
+specified in the Attitude engine specification. This document covers the units, the clocking, the
+timing budgets and the floorplan.
 
 Units
 -----
@@ -90,7 +90,7 @@ change between edges.
 The only crossings are the two FIFOs (Gray-coded pointers through two-stage synchronizers, data words
 held stable while the pointer moves), the resets, the memory-test done flag and the core-reset flag
 seen by the fabric side. Each reset reaches the far side of the FIFOs through a synchronizer in the
-far domain. The minimum reset length of 120 ns, in doc/interface.rst, covers two synchronizer stages
+far domain. The minimum reset length of 120 ns, given in the Beam-steering unit interface, covers two synchronizer stages
 of the slower clock in each direction plus the flush of the far side.
 
 Clock gates (``sg13g2_slgcp_1`` behind ``bsu_clock_gate``) stop each lane while it is stalled or has
@@ -243,6 +243,70 @@ stand, and no longer derives the outline from the netlist, so later synthesis or
 not move the die. The utilization figure then reports the starting utilization on this outline, which
 must lie within one row of the core (6,900 um2, 0.45% of the free core) of 53%. Later RTL changes need a reason from a report, a
 review or a failing test.
+
+RTL change after freeze: datapath registers without reset. The worst setup end of the first whole
+sign-off run (run f01, section Figures) was a recovery check of the core reset: the synchronized reset
+from ``u_core_reset`` reached the multiply-accumulate operands (``u_attitude.u_mac.operand_a`` and
+``operand_b``) through a chain of 33 buffers that slew repair built, and arrived at 7.89 ns against a
+required time near 8.0 ns. The layout flow takes its own part of the fix. In the RTL, the wide data
+registers of the core domain whose value is never used before a qualifier that is reset has loaded
+them now have no reset: 724 flops, which takes the synthesized load of the core reset from 3,553 to
+2,829 register pins. Their function is otherwise unchanged, and so are the reference model and the
+programs. Every valid bit, control field, state machine, counter, pointer, flag, core register,
+register-file word and output register keeps its reset. So do the registers in the table of reset values
+of the attitude engine specification, the shifts and instruction fields of the engine,
+the pending and committed solution, which feed ``wt_data``, the table port's response word, which
+feeds ``hrdata``, and its table address. The ``hclk`` domain, the FIFOs, the synchronizers and the
+memory test are unchanged. The lane pipelines, the packer's buffer, the sweep's vector and the region
+stages had no reset before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Register group
+     - Bits
+     - Guarding qualifier
+   * - ``u_mac.operand_a``, ``operand_b``
+     - 48
+     - ``valid1`` to ``valid3``: an operand reaches the accumulator only as a product with ``valid3`` set
+   * - ``u_mac.partial_high``, ``partial_low``
+     - 73
+     - ``valid2`` and ``valid3``: they are summed into ``product``, which is taken only with ``valid3``
+   * - ``u_mac.seed_index``, ``seed_exponent``, ``seed_invalid``
+     - 11
+     - ``valid2``: they go into ``product``, taken only with ``valid3``, and load ``exponent`` only with
+       ``valid2`` and ``op`` = ``rcp``
+   * - ``u_mac.product``
+     - 48
+     - ``valid3``: ``accumulate`` is ``valid3`` with ``op`` other than ``nop``
+   * - ``u_mac.accumulator``
+     - 56
+     - ``accumulate`` and ``control3.clear``: it loads only with ``accumulate``, the first word of every
+       chain replaces it by the rounding value, and it is written back only with ``valid4``
+   * - ``u_attitude.increment`` (``imu_dq`` port register)
+     - 96
+     - ``increment_pending``: set by the transfer that loads it; only the inertial program reads it, and
+       that program starts only with ``increment_pending``
+   * - ``u_attitude.sample_error`` (``mp_err`` port register)
+     - 32
+     - ``sample_valid``: the hold register takes it only with ``sample_valid``
+   * - ``u_attitude.hold_error``
+     - 32
+     - ``hold_valid``: set by the ``sample_valid`` that loads it; read only at ``measurement_start``,
+       which needs ``hold_valid``
+   * - ``u_attitude.azimuth``, ``elevation``
+     - 32
+     - ``measurement_start`` (sequencer state): loaded at the start of every measurement program, the
+       only reader of 0x6B and 0x6C
+   * - ``u_attitude.parameters`` (latched ``los`` and parameters)
+     - 264
+     - ``program_start`` (sequencer state): loaded at the start of every program, and only program words
+       read 0x60 to 0x6A
+   * - ``u_table_port.table_wdata``
+     - 32
+     - ``table_start``: set on the edge that loads it; a lane writes a macro only after ``table_start``
+       and with ``table_write``
 
 Setup margins by stage
 ----------------------

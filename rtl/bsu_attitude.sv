@@ -47,12 +47,10 @@ module bsu_attitude (
     .gated_clk   (increment_clk)
   );
 
-  always_ff @(posedge increment_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      increment <= '0;
-    end else begin
-      increment <= imu_dq;
-    end
+  // The port data and latched operand registers have no reset, because only a program started by
+  // their reset qualifier reads them, and only after they have loaded.
+  always_ff @(posedge increment_clk) begin
+    increment <= imu_dq;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -83,13 +81,15 @@ module bsu_attitude (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;
-      sample_error <= '0;
       sample_beam <= 1'b0;
     end else begin
       sample_valid <= mp_valid;
-      sample_error <= mp_err;
       sample_beam <= track_beam;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    sample_error <= mp_err;
   end
 
   bsu_clock_gate u_hold_gate (
@@ -101,12 +101,14 @@ module bsu_attitude (
 
   always_ff @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_error <= '0;
       hold_beam <= 1'b0;
     end else begin
-      hold_error <= sample_error;
       hold_beam <= sample_beam;
     end
+  end
+
+  always_ff @(posedge hold_clk) begin
+    hold_error <= sample_error;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -137,14 +139,15 @@ module bsu_attitude (
 
   always_ff @(posedge measure_clk or negedge rst_n) begin
     if (!rst_n) begin
-      azimuth <= '0;
-      elevation <= '0;
       measured_beam <= 1'b0;
     end else begin
-      azimuth <= hold_error[31:16];
-      elevation <= hold_error[15:0];
       measured_beam <= hold_beam;
     end
+  end
+
+  always_ff @(posedge measure_clk) begin
+    azimuth <= hold_error[31:16];
+    elevation <= hold_error[15:0];
   end
 
   // lines of sight and parameters latched at every program start
@@ -158,12 +161,8 @@ module bsu_attitude (
     .gated_clk   (parameter_clk)
   );
 
-  always_ff @(posedge parameter_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      parameters <= '0;
-    end else begin
-      parameters <= {par_delay_scale, par_r_meas, par_q_bias, par_q_att, par_dt, los};
-    end
+  always_ff @(posedge parameter_clk) begin
+    parameters <= {par_delay_scale, par_r_meas, par_q_bias, par_q_att, par_dt, los};
   end
 
   // engine clock, stopped between programs

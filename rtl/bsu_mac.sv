@@ -133,14 +133,17 @@ module bsu_mac (
     if (!rst_n) begin
       valid1 <= 1'b0;
       control1 <= '0;
-      operand_a <= '0;
-      operand_b <= '0;
     end else begin
       valid1 <= issue_valid;
       control1 <= issue_control;
-      operand_a <= bypass_a;
-      operand_b <= bypass_b;
     end
+  end
+
+  // The datapath stages have no reset. Each is used only under its stage's valid bit, which is
+  // reset, and the accumulator only after the clearing first word of a chain.
+  always_ff @(posedge clk) begin
+    operand_a <= bypass_a;
+    operand_b <= bypass_b;
   end
 
   // seed lookup index and exponent, stage M1
@@ -184,20 +187,18 @@ module bsu_mac (
     if (!rst_n) begin
       valid2 <= 1'b0;
       control2 <= '0;
-      partial_high <= '0;
-      partial_low <= '0;
-      seed_index <= '0;
-      seed_exponent <= '0;
-      seed_invalid <= 1'b0;
     end else begin
       valid2 <= valid1;
       control2 <= control1;
-      partial_high <= high_product;
-      partial_low <= low_product;
-      seed_index <= (control1.op == OP_RSQ) ? square_index : normalized[21:17];
-      seed_exponent <= leading_zeros;
-      seed_invalid <= operand_a[23] || (operand_a == 24'd0);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    partial_high <= high_product;
+    partial_low <= low_product;
+    seed_index <= (control1.op == OP_RSQ) ? square_index : normalized[21:17];
+    seed_exponent <= leading_zeros;
+    seed_invalid <= operand_a[23] || (operand_a == 24'd0);
   end
 
   // product and seed, stage M2
@@ -228,20 +229,22 @@ module bsu_mac (
       valid3 <= 1'b0;
       control3 <= '0;
       shift3 <= '0;
-      product <= '0;
       exponent <= '0;
     end else begin
       valid3 <= valid2;
       control3 <= control2;
       shift3 <= effective_shift;
-      if (control2.op == OP_MAC) begin
-        product <= product_sum;
-      end else begin
-        product <= seed_value;
-      end
       if (valid2 && (control2.op == OP_RCP)) begin
         exponent <= seed_invalid ? 5'd0 : seed_exponent;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (control2.op == OP_MAC) begin
+      product <= product_sum;
+    end else begin
+      product <= seed_value;
     end
   end
 
@@ -283,21 +286,23 @@ module bsu_mac (
       valid4 <= 1'b0;
       control4 <= '0;
       shift4 <= '0;
-      accumulator <= '0;
       lfsr <= LFSR_SEED;
     end else begin
       valid4 <= valid3;
       control4 <= control3;
       shift4 <= shift3;
-      if (accumulate) begin
-        if (control3.negate) begin
-          accumulator <= accumulator_base - product_extended;
-        end else begin
-          accumulator <= accumulator_base + product_extended;
-        end
-      end
       if (accumulate && control3.clear && control3.dither) begin
         lfsr <= lfsr_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accumulate) begin
+      if (control3.negate) begin
+        accumulator <= accumulator_base - product_extended;
+      end else begin
+        accumulator <= accumulator_base + product_extended;
       end
     end
   end

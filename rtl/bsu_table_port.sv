@@ -77,6 +77,14 @@ module bsu_table_port #(
     end
   end
 
+  // The write data has no reset: the lane takes it only with table_start, which is reset and set
+  // in the same cycle as this register is loaded.
+  always_ff @(posedge clk) begin
+    if (state == DECODE && !is_register && (is_position || is_trim) && !mbist_req) begin
+      table_wdata <= request_wdata;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -88,7 +96,6 @@ module bsu_table_port #(
       table_half <= 1'b0;
       table_write <= 1'b0;
       table_addr <= '0;
-      table_wdata <= '0;
     end else begin
       table_start <= '0;
 
@@ -118,7 +125,6 @@ module bsu_table_port #(
             table_half <= request_addr[2];
             table_write <= request_write;
             table_addr <= element;
-            table_wdata <= request_wdata;
             state <= WAIT;
           end else begin
             rsp_data <= {1'b1, 32'h0};
