@@ -43,7 +43,7 @@ power-sources: signoff/power_sources.toml
 figures: measure-clock measure-utilization measure-rc measure-wns margins
 
 $(call stamp,cts): flow/cts.tcl flow/clock_arrival.tcl $(BACKEND_INPUTS) $(BUILD_DIR)/placed.odb
-$(call stamp,route): flow/route.tcl $(BACKEND_INPUTS) $(BUILD_DIR)/cts.odb
+$(call stamp,route): flow/route.tcl flow/clock_arrival.tcl $(BACKEND_INPUTS) $(BUILD_DIR)/cts.odb
 $(call stamp,eco): flow/eco.tcl $(BACKEND_INPUTS) $(BUILD_DIR)/routed.odb
 $(call stamp,finish): flow/finish.tcl $(BACKEND_INPUTS) $(ROUTED_DB)
 $(call stamp,gds): flow/gds.py $(BUILD_DIR)/final/bsu_final.def $(LAYOUT_LEFS) $(KIT_GDS) $(KLAYOUT_TECH)
@@ -80,7 +80,7 @@ margins: $(BUILD_DIR)/reports/synth.txt $(BUILD_DIR)/reports/place.txt $(FINAL)
 
 # the project's own figures
 measure-clock: $(FINAL)
-	$(call measure,flow/measure_clock.tcl,$(BUILD_DIR)/measure_clock.log,clock tree)
+	$(call measure,flow/measure_clock.tcl,$(BUILD_DIR)/measure_clock.log,clock tree\|^clock skew)
 measure-utilization: $(BUILD_DIR)/stitch.odb
 	$(call measure,flow/measure_utilization.tcl,$(BUILD_DIR)/measure_utilization.log,utilization)
 measure-rc: $(FINAL) $(BUILD_DIR)/route_global_slow.spef
@@ -104,6 +104,9 @@ test-backend-checks: $(FINAL) $(BUILD_DIR)/route_global_slow.spef $(BUILD_DIR)/s
 	if MEASURE_DB=$(BUILD_DIR)/tests/no_clock_tree.odb $(call backend_run,flow/measure_clock.tcl,$(BUILD_DIR)/tests/measure_clock.log); \
 		then echo "the clock figure passed registers without a tree"; exit 1; fi
 	grep -q "is not behind a buffer of the clk tree" $(BUILD_DIR)/tests/measure_clock.log
+	if MEASURE_DB=$(BUILD_DIR)/tests/skewed_clock_tree.odb $(call backend_run,flow/measure_clock.tcl,$(BUILD_DIR)/tests/measure_skew.log); \
+		then echo "the clock figure passed a tree with a slowed branch"; exit 1; fi
+	grep -q "is over the bound" $(BUILD_DIR)/tests/measure_skew.log
 	if MEASURE_DB=$(BUILD_DIR)/tests/unplaced.odb $(call backend_run,flow/measure_utilization.tcl,$(BUILD_DIR)/tests/measure_utilization.log); \
 		then echo "the utilization figure passed unplaced cells"; exit 1; fi
 	grep -q "cells of .* are not placed" $(BUILD_DIR)/tests/measure_utilization.log

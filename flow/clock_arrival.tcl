@@ -59,3 +59,15 @@ proc macro_registers {macro} {
 proc registers_latency {registers corner} {
   mean [lmap inst $registers { clock_latency [get_pins [$inst getName]/CLK] clk $corner }]
 }
+
+# spread of the rising clock arrival over a clock's registers
+proc register_skew {clock corner} {
+  set times {}
+  foreach pin [get_pins -quiet [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins]] {
+    if {[string match sg13g2_sdfrbp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend times [clock_latency $pin $clock $corner]
+    }
+  }
+  if {![llength $times]} { error "$clock reaches no register" }
+  expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}
+}

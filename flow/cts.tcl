@@ -35,10 +35,13 @@ set_dont_touch $root
 
 # trees of clk and hclk
 # Leaf clusters hold eight sinks at most, because the kit's fanout limit of
-# eight applies to clock nets too.
+# eight applies to clock nets too. They also span 80 um at most. Wider
+# clusters took in registers on both sides of a macro row, whose wires
+# detour around the macros that the tree's estimate crosses straight, and
+# the extracted skew rose to 0.61 ns.
 set max_skew 0.15
 build_clock_tree $max_skew -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size 8 -apply_ndr none
+  -sink_clustering_size 8 -sink_clustering_max_diameter 80 -apply_ndr none
 report_cts -out_file $build/reports/cts_summary.txt
 
 set ::clock_tree_built 1
@@ -196,14 +199,17 @@ report_stage cts_tree
 # Hold keeps 0.1 ns in hand at every end, because hold into the SRAM inputs
 # reads up to 0.04 ns worse once extracted.
 source flow/margins.tcl
+set_dont_use $repair_dont_use
 set setup_margin $setup_margin_of(clock_tree)
 set hold_margin 0.1
 # A second electrical repair mends the slews that setup repair leaves on
-# long nets, and a second setup repair regains what that costs.
-repair_design
+# long nets, and a second setup repair regains what that costs. A last
+# electrical repair holds the margins on the buffers that it adds.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -39,8 +39,10 @@ foreach net [$block getNets] {
 # Setup is repaired only at ends that miss and hold to a smaller margin than
 # on estimates, so that most of the routing stays.
 set hold_margin 0.05
+source flow/margins.tcl
+set_dont_use $repair_dont_use
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -52,7 +52,7 @@ $(call stamp,scan): flow/scan_swap.tcl $(STAGE_INPUTS) $(BUILD_DIR)/floorplan.od
 $(call stamp,grid): flow/grid.tcl $(STAGE_INPUTS) $(BUILD_DIR)/scan.odb
 $(call stamp,global_place): flow/global_place.tcl $(STAGE_INPUTS) $(SETUP) $(CONSTRAINTS) $(BUILD_DIR)/grid.odb
 $(call stamp,stitch): flow/stitch.tcl $(STAGE_INPUTS) $(SETUP) $(BUILD_DIR)/global_place.odb
-$(call stamp,place): flow/place.tcl $(STAGE_INPUTS) $(SETUP) $(CONSTRAINTS) $(BUILD_DIR)/stitch.odb
+$(call stamp,place): flow/place.tcl flow/margins.tcl flow/reset_tree.tcl $(STAGE_INPUTS) $(SETUP) $(CONSTRAINTS) $(BUILD_DIR)/stitch.odb
 $(call stamp,equiv): $(TOOL_VERSIONS) $(BUILD_DIR)/stitch_no_scan_out.v $(BUILD_DIR)/synth/bsu_synth.v
 
 # technology set-up from the kit

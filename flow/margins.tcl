@@ -16,3 +16,17 @@ proc check_margin {stage wns} {
     puts "margin $stage: setup $wns ns is [format %.3f [expr {$margin - $wns}]] ns short of the margin of $margin ns"
   }
 }
+
+# electrical margins from placement on
+# Repair keeps slews to 40% of the library's 2.5 ns limit and loads to half
+# of each cell's limit (0.15 pF for a drive of one). A weak cell near the
+# library's limits turns the spread of the wire estimate into delay: in run
+# f03 an a22oi_1 into 0.17 pF at a 2.17 ns slew read 0.34 ns worse at global
+# route than once extracted.
+set slew_margin 60
+set cap_margin 50
+
+# weak buffers kept out of repair
+# Setup repair chose buffers of drive one for nets of up to 0.19 pF, whose
+# delay then follows the spread of the wire estimate.
+set repair_dont_use {sg13g2_buf_1}

@@ -61,6 +61,12 @@ foreach macro [$block getInsts] {
 close $report
 
 lassign [dict get $figures clk slow] clk_insertion clk_skew
+
+# skew bound
+# The margin table leaves the clock tree 0.35 ns between placement and the
+# clock tree stage, and every register path loses at most the skew between
+# its ends. The macros' early clocks are reported apart.
+set skew_bound 0.35
 lassign [dict get $figures clk fast] clk_insertion_fast clk_skew_fast
 lassign [dict get $figures hclk slow] hclk_insertion hclk_skew
 set fast_advances [dict get $advances fast]
@@ -69,3 +75,6 @@ puts [format "clock tree: clk insertion %.3f ns, skew %.3f ns at slow (%.3f and 
   $clk_insertion $clk_skew $clk_insertion_fast $clk_skew_fast \
   [tcl::mathfunc::min {*}$fast_advances] [tcl::mathfunc::max {*}$fast_advances] \
   [tcl::mathfunc::min {*}$slow_advances] [tcl::mathfunc::max {*}$slow_advances] $hclk_insertion $hclk_skew]
+set verdict [expr {$clk_skew <= $skew_bound ? "pass" : "FAIL"}]
+puts [format "clock skew: clk %.3f ns at slow, bound %.3f ns, %s" $clk_skew $skew_bound $verdict]
+if {$verdict ne "pass"} { error "clock tree: clk skew [format %.3f $clk_skew] ns is over the bound of $skew_bound ns" }

@@ -23,6 +23,10 @@ proc report_stage {name} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
 }
 
+source flow/margins.tcl
+set_dont_use $repair_dont_use
+source flow/reset_tree.tcl
+
 # port buffers
 # The port buffer command passes over inputs under case analysis, so
 # test_mode gets its buffer by hand. The scan enable port already drives
@@ -32,7 +36,7 @@ insert_buffer -buffer_cell sg13g2_buf_4 -net test_mode -buffer_name test_mode_bu
 
 # electrical repair
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 estimate_parasitics -placement
 report_stage electrical
@@ -40,11 +44,12 @@ report_stage electrical
 # setup repair
 # Clocks are still ideal here. Setup repair can leave long nets over the
 # slew limit, so an electrical repair follows and a second setup repair
-# wins back what that costs.
-source flow/margins.tcl
+# wins back what that costs. A last electrical repair holds the margins
+# on the buffers that the second setup repair adds.
 repair_timing -setup -setup_margin $setup_margin_of(placement)
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin_of(placement)
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -18,6 +18,7 @@ source $build/setup/rc.tcl
 estimate_from_rules $kit_root/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set_dont_use $dont_use
 source flow/stage_timing.tcl
+source flow/clock_arrival.tcl
 
 # global route
 # Vertical tracks run short where wires cross the macro rows, since the
@@ -34,20 +35,24 @@ report_stage route_global
 
 # repair on global routes
 source flow/margins.tcl
+set_dont_use $repair_dont_use
 set setup_margin $setup_margin_of(global_route)
 set hold_margin 0.1
 global_route -start_incremental
 # A second electrical repair mends the slews that setup repair leaves on
-# long nets, and a second setup repair regains what that costs.
-repair_design
+# long nets, and a second setup repair regains what that costs. A last
+# electrical repair holds the margins on the buffers that it adds.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repaired.rpt
 estimate_parasitics -global_routing -spef_file $build/route_global.spef
 check_margin global_route [report_stage route_repaired]
+puts [format "clock skew at global route: clk %.3f ns at slow" [register_skew clk slow]]
 
 # antennas on global routes
 repair_antennas $antenna_cells -ratio_margin 10

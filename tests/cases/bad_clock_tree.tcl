@@ -6,6 +6,20 @@ foreach lef $macro_lefs { read_lef $lef }
 read_db $::env(CASE_DB)
 set block [ord::get_db_block]
 
+# one branch of the clk tree slowed by a delay cell
+set slowed 0
+foreach inst [$block getInsts] {
+  if {$slowed || ![string match clkbuf_leaf_* [$inst getName]]} continue
+  set above [[$inst findITerm A] getNet]
+  foreach iterm [$above getITerms] {
+    set driver [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![string match clkbuf_* [$driver getName]]} continue
+    $driver swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+    set slowed 1
+  }
+}
+write_db $::env(CASE_OUT)/skewed_clock_tree.odb
+
 # five core registers taken off their leaf onto the clock port's net
 set port_net [[$block findBTerm clk] getNet]
 set moved 0

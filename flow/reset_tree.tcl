@@ -1,0 +1,98 @@
+# core reset distribution
+# The synchronized core reset reaches most registers of the core. Slew
+# repair alone strung its buffers into a chain of 33 across the die, so the
+# synthesis buffers come out, the synchronizer goes to the centre of its
+# loads and the net gets a tree by place, eight loads at most on each net.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set stage2 [$block findNet u_core_reset.reset_stage2]
+if {$stage2 eq "NULL"} { error "reset tree: no net u_core_reset.reset_stage2" }
+set select ""
+foreach iterm [$stage2 getITerms] {
+  if {[$iterm isInputSignal] && [string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
+    set select [$iterm getInst]
+  }
+}
+if {$select eq ""} { error "reset tree: the core reset's test-mode select was not found" }
+set root [[$select findITerm X] getNet]
+
+# loads behind the synthesis buffers
+set buffers {}
+set loads {}
+set queue [list $root]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend buffers [$inst getName]
+      lappend queue [[$inst findITerm X] getNet]
+    } else {
+      lappend loads $iterm
+    }
+  }
+}
+# An unmatched name would make the command strip every buffer of the
+# design, so the count is checked.
+proc buffer_count {} {
+  llength [lmap inst [[ord::get_db_block] getInsts] { expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] ? 1 : [continue]} }]
+}
+set before [buffer_count]
+if {[llength $buffers]} { remove_buffers {*}$buffers }
+if {$before - [buffer_count] != [llength $buffers]} { error "reset tree: buffers other than the reset's were removed" }
+puts "reset tree: [llength $loads] loads, [llength $buffers] synthesis buffers taken out"
+
+# synchronizer at the centre of its loads
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $loads {
+  lassign [[$iterm getInst] getLocation] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set centre_x [expr {round($sum_x / [llength $loads])}]
+set centre_y [expr {round($sum_y / [llength $loads])}]
+foreach name {u_core_reset.reset_stage1$_DFF_PN0_ u_core_reset.reset_stage2$_DFF_PN0_} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "reset tree: no register $name" }
+  $inst setLocation $centre_x $centre_y
+}
+$select setLocation $centre_x $centre_y
+puts [format "reset tree: synchronizer moved to %.1f %.1f um" [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
+
+# groups of eight by halving the longer side
+proc split_groups {points size} {
+  if {[llength $points] <= $size} { return [list $points] }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {$size * (([llength $sorted] + 2 * $size - 1) / (2 * $size))}]
+  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [split_groups [lrange $sorted $half end] $size]
+}
+
+# buffer levels from the leaves up
+set points [lmap iterm $loads {
+  lassign [[$iterm getInst] getLocation] x y
+  list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}]
+set level 0
+set inserted 0
+while {[llength $points] > 8} {
+  set cell [expr {$level ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+  set next {}
+  foreach group [split_groups $points 8] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]))}]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [lmap point $group { lindex $point 2 }]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name core_reset_buffer_$inserted -net_name core_reset_$inserted]
+    lappend next [list $x $y "[get_full_name $buffer]/A"]
+    incr inserted
+  }
+  set points $next
+  incr level
+}
+puts "reset tree: $inserted buffers in $level levels, [llength $points] on the root net"
