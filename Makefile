@@ -21,6 +21,7 @@ help:
 	@echo "ci                what continuous integration runs"
 	@echo "signoff           every stage to GDS and the whole sign-off run"
 	@echo "views             hand-off views: LEF, Liberty by corner, netlist, SPEF, SDC, GDS"
+	@echo "check-views       every view read back: LEF and Liberty timed, GDS, pins against the netlist"
 	@echo "defaults          cell lists, layer RC, tracks and stage margins for the blocks that follow"
 
 # model and unit benches
@@ -48,20 +49,4 @@ signoff:
 	signoff run signoff/bsu.toml
 	$(MAKE) -k figures scan-check x-check
 
-# hand-off views: abstract, one Liberty view a corner, netlist, parasitics, constraints, GDS
-VIEW_CORNERS := slow typ fast
-VIEWS_DIR := $(BUILD_DIR)/views
-
-.PHONY: views
-views: $(FINAL) $(BUILD_DIR)/final/bsu_final.gds
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
-	for corner in $(VIEW_CORNERS); do \
-		VIEW_CORNER=$$corner $(call backend_layout,flow/views.tcl,$(VIEWS_DIR)/views_$$corner.log) || exit 1; done
-	cp $(BUILD_DIR)/final/bsu_final.v $(VIEWS_DIR)/bsu.v
-	cp $(BUILD_DIR)/final/bsu_final.gds $(VIEWS_DIR)/bsu.gds
-	cp $(BUILD_DIR)/final/bsu_final_slow.spef $(VIEWS_DIR)/bsu_slow.spef
-	cp $(BUILD_DIR)/final/bsu_final.spef $(VIEWS_DIR)/bsu_typ.spef
-	cp $(BUILD_DIR)/final/bsu_final_fast.spef $(VIEWS_DIR)/bsu_fast.spef
-	cp constraints/*.sdc $(VIEWS_DIR)/
-	ls -l $(VIEWS_DIR)
+include flow/views.mk

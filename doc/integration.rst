@@ -2,72 +2,355 @@ Integration notes
 =================
 
 The beam-steering unit is delivered as one hardened block (``bsu``) for the antenna controller chip.
-These notes give what the chip needs to place, connect, power and time it. The port behaviour is in
-the interface document (doc/interface.rst).
+These notes give what the chip needs to place, connect, power and time it, and what the chip must
+still check. The port behaviour is specified in the beam-steering unit interface. Every figure below
+comes from the final layout of run f03 and from its views, unless another run is named.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 1.5:1 (width to height) whose north-east corner, one fifth of the core
-width by one quarter of its height, is left free for the chip's process monitor. The block draws no
-cell and no wire there, on any layer. The block's signal pins lie on Metal2 to Metal5 at its edges:
+The block is a rectangle of 1,840.80 x 1,232.28 um (2.268 mm2) with its origin at the south-west
+corner. The core is 1,825.44 x 1,217.16 um and starts at (7.68, 7.56) um, a margin of 16 sites on the
+west and east sides and two rows on the south and north sides. The north-east corner of the core, one
+fifth of its width by one quarter of its height, is left free for the chip's process monitor. Snapped
+to the sites and rows, the keep-out runs from x = 1,467.84 um and y = 922.32 um to the north-east
+corner of the die (372.96 x 309.96 um, of which 365.28 x 302.40 um lie inside the core). The block
+places no cell and routes no wire there. The layouts of the cells beside it reach up to 0.24 um past
+its west edge (NWell, pSD) and 0.22 um past its south edge (Metal1 rails, Activ, Cont, pSD), and the
+monitor must keep the kit's spacings to those shapes.
+
+The abstract blocks the keep-out on every layer that the block owns, so the chip's router keeps its own
+wires out of it. The chip places the monitor there itself and must accept that overlap with the
+block's outline in its placement checks.
+
+Every signal pin is a 0.20 x 0.72 um shape at the die edge, placed by the floorplan stage on these
+sides:
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins
+     - Count
+     - Layer
+     - Span of the pin centres (um)
    * - north
-     - AHB-Lite port, ``irq``, ``clk``, ``hclk``, ``rst_n``, ``hresetn``
-   * - west
+     - ``clk``, ``hclk``, ``rst_n``, ``hresetn``, AHB-Lite port, ``irq``
+     - 103
+     - Metal2
+     - x = 555.36 to 1,446.24
+   * - west, beside the engine
      - ``imu_*``, ``mp_*``
+     - 131
+     - Metal3
+     - y = 922.74 to 1,047.06
    * - east, below the keep-out
      - ``wt_*``, facing the array-control block
-   * - south
-     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_*``
+     - 100
+     - Metal3
+     - y = 327.18 to 763.14
+   * - south, east of row L0
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``mbist_*``
+     - 28
+     - Metal2
+     - x = 1,439.52 to 1,832.16
 
-Every input is timed against a ``sg13g2_buf_2`` driver and every output against a 20 fF load. The
-chip must not drive a port with a weaker cell or load an output more heavily without a new timing
-run of the block.
+The block routes its signals on Metal1 to Metal5. TopMetal1 carries the supply stripes, and TopMetal2
+belongs to the chip, over the keep-out as well.
 
 Power
 -----
 
-The block's supply pins are its vertical TopMetal1 stripes, ``VDD`` and ``VSS``. The block draws
-nothing on TopMetal2, which belongs to the chip. The chip must strap the TopMetal1 stripes from
-TopMetal2 straps running east to west, each rail at a pitch of at most 200 um, because the block's
-static IR drop of 3% (36 mV) per rail was judged with feed points at those crossings only: ``VDD``
-straps 50 um above the die's south edge and every 200 um from there, ``VSS`` straps 150 um above it
-and every 200 um. The feed points are generated from the final layout into
-``signoff/power_sources.toml``. The SRAM array supply
-(``VDDARRAY!``) is tied to ``VDD`` inside the block. Any drop in the chip's own grid adds to the
-block's, so the chip's budget for the drop to the TopMetal2 straps is the chip's total less the
-block's figure in the sign-off record.
+The supply pins ``VDD`` and ``VSS`` are vertical TopMetal1 stripes, 3.2 um wide at a pitch of 100.8 um
+for each net. The ``VDD`` stripes are centred at x = 78.08 um plus multiples of 100.8 um and the
+``VSS`` stripes at x = 27.68 um plus multiples of 100.8 um. They run from about y = 7 um to y = 1,225
+um, except east of x = 1,467.84 um, where they stop at y = 920.68 um below the keep-out. The SRAM array
+supply (``VDDARRAY!``) and the macros' ``VDD!`` and ``VSS!`` are tied to ``VDD`` and ``VSS`` inside the
+block, so the block has one supply.
+
+The chip feeds the stripes from horizontal TopMetal2 straps of its own. The block's static IR drop was
+judged with the feed points where these straps cross the stripes, and nowhere else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Straps (y above the die's south edge)
+     - Feed points
+   * - ``VDD``
+     - 50 um, then every 200 um (50 to 1,050 um)
+     - 104
+   * - ``VSS``
+     - 150 um, then every 200 um (150 to 1,150 um)
+     - 104
+
+The feed points are generated from the final layout into ``signoff/power_sources.toml`` by
+``flow/power_sources.py``. A chip grid with its straps elsewhere or at a wider pitch must be
+re-judged by running that script with the chip's pitch and first strap heights and the block's
+sign-off IR check again.
+
+The specification holds the static IR drop to 3% (36 mV) of the 1.2 V supply on each rail. Counted
+from the chip's supply to the block's cells, that budget is shared. The block's part, from the feed
+points to its cells, was 0.120% (1.44 mV) in run f03, which leaves the chip 2.88% (34.56 mV) on each
+rail from its supply to the TopMetal2 straps at the feed points. The block's figure is an estimate,
+because the macros enter the analysis as their abstracts and the drop inside them is not part of it.
+The block's power on the workload at the typical corner was 31.5 mW in run f03. That figure is an
+estimate too, since the macros' part of it comes from the kit's Liberty power tables.
 
 Clocks and resets
 -----------------
 
-``clk`` (7.5 ns) and ``hclk`` (20 ns) are asynchronous to each other and enter on the north edge.
-``rst_n`` may be asserted and released at any time, as it is synchronized inside. ``hresetn`` is the
-AHB-Lite bus reset: it may be asserted at any time but must be released synchronously to ``hclk``,
-by the bus's reset controller. Both resets must stay asserted for at least 120 ns with both clocks
-running. At power-up both resets must be asserted together before they are released, because that
-first common reset clears the pointers of the clock-crossing FIFOs.
+.. list-table::
+   :header-rows: 1
 
-Test
-----
+   * - Port
+     - Description
+     - Mean insertion and register skew, slow (fast)
+   * - ``clk``
+     - core clock, 7.5 ns (133.3 MHz)
+     - 1.892 ns and 0.390 ns (0.816 ns and 0.188 ns)
+   * - ``hclk``
+     - AHB-Lite clock, 20 ns (50 MHz), asynchronous to ``clk``
+     - 0.505 ns and 0.009 ns (0.214 ns and 0.008 ns)
+   * - ``rst_n``
+     - core reset, active low, synchronized inside
+     -
+   * - ``hresetn``
+     - AHB-Lite bus reset, active low, released synchronously to ``hclk`` by the bus's reset controller
+     -
+
+The insertion figures are those of ``make measure-clock`` on the final layout of run f03. The macro
+clock pins are clocked 0.294 to 0.445 ns ahead of their registers at the fast corner. The timing views
+carry the block's own clock trees, so the chip must time with propagated clocks and balance its own
+tree to the block's insertion. An input launched at the block's clock pin therefore needs hold time
+there. The read-back of the views gives 1.198 ns at slow, 0.793 ns at typical and 0.557 ns at fast for
+``wt_ready`` with no external delay.
+
+Each reset must stay asserted for at least 120 ns (6 ``hclk`` cycles, 16 ``clk`` cycles) with both
+clocks running. After power-up the two resets may be asserted and released in any order. At power-up
+both must be asserted together for that length before either is released, because the pointers and
+flags of the clock-crossing FIFOs have no reset of their own and are cleared by that first common
+reset.
+
+Port budgets and drivers
+------------------------
+
+The block was closed with every input driven by a ``sg13g2_buf_2`` (pin ``X``) of the slow library and
+every output loaded with 20 fF. The input and output delays below count from the mean clock arrival at
+the block's registers, not from the clock pin. The sign-off SDC procedures find the register whose
+latency lies nearest that mean, and the resolved SDC files of the views name it as the reference pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max (ns)
+     - Output delay, max (ns)
+   * - ``imu_valid``, ``imu_dq``, ``mp_valid``, ``mp_err``
+     - ``clk``
+     - 4.1
+     -
+   * - ``imu_ready``
+     - ``clk``
+     -
+     - 2.7
+   * - ``wt_ready``
+     - ``clk``
+     - 2.7
+     -
+   * - ``wt_valid``, ``wt_data``, ``wt_first``, ``wt_last``
+     - ``clk``
+     -
+     - 2.7
+   * - AHB-Lite inputs (``hsel`` to ``hready``)
+     - ``hclk``
+     - 8.0
+     -
+   * - ``hreadyout``, ``hrdata``, ``hresp``, ``irq``
+     - ``hclk``
+     -
+     - 9.0
+   * - ``test_mode``, ``scan_en``, ``scan_in[6:0]``, ``mbist_start``, ``rst_n``
+     - ``clk``
+     - 2.7
+     -
+   * - ``scan_out[6:0]``, ``mbist_done``, ``mbist_fail``
+     - ``clk``
+     -
+     - 2.7
+   * - ``scan_in[7]``, ``hresetn``
+     - ``hclk``
+     - 2.7
+     -
+   * - ``scan_out[7]``
+     - ``hclk``
+     -
+     - 2.7
+
+Every minimum delay is 0 ns. ``rst_n`` is also bounded by a maximum delay of one core period (7.5 ns)
+and has no hold check, because its release goes through the synchronizer. The crossings between
+``clk`` and ``hclk`` are bounded by a maximum delay of 7.5 ns without clock latency and have no hold
+check. In the shift mode both clocks run at 40 ns and every port has 12 ns in and out. Cell and net
+delays were derated by 5% early and late. The chip must not drive an input with a weaker cell nor
+load an output beyond 20 fF without a new timing run of the block.
+
+Test and memory test
+--------------------
 
 ``test_mode`` must be tied low in functional operation. With it high, the reset synchronizer of
 ``rst_n`` is bypassed and every clock gate is open. Eight scan chains run from ``scan_in[n]`` to
-``scan_out[n]``; chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``. Scan shift is timed
-at 40 ns on both clocks with ``scan_en`` high. The memory test runs at the core clock and needs only
-``mbist_start`` and the functional clock.
+``scan_out[n]``. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``. Shift is timed at 40 ns
+on both clocks with ``test_mode`` and ``scan_en`` high and both resets held released. Capture was not
+timed as a mode of its own.
 
-Timing views
-------------
+The memory test runs at the core clock in functional mode. A rising edge on ``mbist_start`` starts
+March C- on all eight macros, and ``mbist_done`` and ``mbist_fail[7:0]`` give the result, one flag for
+each macro. The chip needs only ``mbist_start``, ``clk`` and the released resets. The host can also
+poll the test through the AHB-Lite port, as the interface specifies.
 
-``make views`` writes the hand-off into ``build/bsu/views``: the block's Liberty views for the slow
-(1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners, written one corner to a session with the
-port drivers taken off the constraints,
-the LEF abstract, the netlist, the extracted SPEF of each corner and the block's SDC by mode. Paths
-inside the block are closed at the block level; the chip times only the ports against the views.
+Views
+-----
+
+``make views`` writes the hand-off into ``build/bsu/views`` from the final layout, and ``make
+check-views`` reads it back. Each timing view is written in a session of its own, with only that
+corner's libraries and parasitics loaded, because with several corners loaded a view can take another
+corner's clock-to-output and hide hold misses at the chip. The timing views are written from the
+functional SDC without its ``set_driving_cell`` lines, so that no driver delay enters the arcs and the
+chip's own drivers are timed against the block's pin capacitance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Corner
+   * - ``bsu.lef``
+     - abstract, closed by ``flow/lef_abstract.py`` from the layout tool's own
+     -
+   * - ``bsu_slow.lib``
+     - timing model, area 2,268,381.02 um2, leakage 57.903 uW
+     - slow, 1.08 V, 125 C, parasitics ``bsu_slow.spef``
+   * - ``bsu_typ.lib``
+     - timing model, leakage 12.431 uW
+     - typical, 1.20 V, 25 C, parasitics ``bsu_typ.spef``
+   * - ``bsu_fast.lib``
+     - timing model, leakage 27.667 uW
+     - fast, 1.32 V, -40 C for the cells and -55 C for the macros, parasitics ``bsu_fast.spef``
+   * - ``bsu.v``, ``bsu_pg.v``
+     - final netlist without fill cells, and the same with ``VDD`` and ``VSS`` ports and every supply
+       pin connected
+     -
+   * - ``bsu_slow.spef``, ``bsu_typ.spef``, ``bsu_fast.spef``
+     - extracted parasitics
+     - one each
+   * - ``bsu_func.sdc``, ``bsu_shift.sdc``, ``bsu_common.sdc``
+     - the block's constraints by mode, as closed
+     -
+   * - ``bsu_func_resolved.sdc``, ``bsu_shift_resolved.sdc``
+     - the same, written out by the layout tool from the final layout
+     -
+   * - ``bsu.gds``
+     - layout, merged with the kit's cell and SRAM layouts
+     -
+
+The area of each Liberty view is the block's outline. The layout tool writes the area of the cells
+inside instead and no leakage, so both are set from the layout and from the power report of the same
+corner. The leakage counts every macro from the kit's Liberty views.
+
+The abstract closes Metal1 to Metal5 over the whole outline, except an opening at each signal pin as
+deep as the pin and one routing pitch to each side of it. It blocks the keep-out on Cont, Via1 to Via4,
+TopVia1, TopMetal1 and Metal1 to Metal5. On TopMetal1 it also keeps the obstructions that the layout
+tool wrote beside the supply stripes, less the stripes themselves. Nothing of the abstract lies on
+TopVia2 or TopMetal2. Each signal pin carries the antenna areas that the layout tool wrote for it.
+
+The mode SDC files source ``bsu_common.sdc``, which the views contain, and the sign-off SDC procedures
+(``/opt/signoff/sdc.tcl``), which they do not. The resolved files need neither. Their reference pins
+are register clock pins inside the block (for example ``u_req_fifo.entry[3][8]$_DFFE_PP_/CLK`` for the
+``hclk`` ports), which a flat chip run must prefix with the block's instance path.
+
+The slow and fast parasitics are the nominal extraction with the capacitance scaled by 1.12 and 0.88
+through the ``*C_UNIT`` line (``1.12 PF`` and ``0.88 PF``). Resistance is nominal at every corner. A
+reader of these files must honour a unit that is not a power of ten. Every macro has slow, typical
+and fast Liberty views in the kit or the flow platform, so no timing figure rests on a typical-only
+model. The kit has no fast macro view at -40 C, and the fast views therefore join cells at -40 C with
+macros at -55 C.
+
+Read-back
+---------
+
+``make check-views`` fails on any miss, and ``make test-check-views`` shows that it rejects an abstract
+that has lost the pin ``wt_last``. On the views of run f03 it gave these results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Covered
+     - Not covered
+   * - ``bsu.lef``
+     - * read by the layout tool
+       * outline against the floorplan's core, margins and keep-out
+       * keep-out blocked on every layer of the block
+       * each signal pin on its floorplan edge and layer
+       * supply pins on TopMetal1 alone
+       * Metal1 to Metal5 closed but at the pins
+       * nothing on TopVia2 or TopMetal2
+       * pins against each Liberty view and both netlists, by name and direction
+     - * pin access by a chip router
+       * the antenna areas
+       * a chip placement with the monitor in the keep-out
+   * - ``bsu_*.lib``
+     - * read and linked under a wrapper netlist at each corner
+       * area equal to the outline, leakage present
+       * supply and temperature of the corner
+       * paths from ``clk`` through the block to ``wt_valid`` and from ``wt_ready`` into it, timed at
+         each corner and falling from slow to fast (clock-to-output 2.361, 1.516 and 1.029 ns)
+     - * every other arc against flat timing
+       * the minimum period and pulse width checks
+       * path exceptions with ``-to`` or ``-through``, which the layout tool leaves out of the models,
+         so that a model can be tighter than the block
+   * - ``bsu.v``, ``bsu_pg.v``
+     - * ports against the abstract and the Liberty views
+       * every cell of ``bsu_pg.v`` on the supplies
+       * ``bsu.v`` linked and timed flat with the kit's libraries
+     - * simulation and equivalence of these copies (sign-off proved the final netlist equal to the RTL
+         in run f03)
+       * LVS
+   * - ``bsu_*.spef``
+     - * read onto ``bsu.v`` at each corner
+       * every driver annotated except four leaf buffers of the ``clk`` tree whose nets have no load
+     - * the values against the sign-off extraction
+   * - SDC
+     - * the files that the mode SDC files source from the project are present
+       * each resolved file read onto ``bsu.v`` at each corner with setup and hold met (func setup
+         +0.329 ns at slow and hold +0.061 ns at fast, within 1 ps of the flow's final stage record,
+         and shift +5.672 ns and +0.061 ns)
+     - * the mode files with the sign-off SDC procedures at chip level
+   * - ``bsu.gds``
+     - * read into KLayout, with the top cell ``bsu`` alone and its box equal to the abstract's size
+       * both macros present as the kit's layouts, as many as the netlist has
+       * no shape on TopVia2 or TopMetal2
+       * the keep-out free of shapes but for the cell overhang at its west and south edges
+     - * DRC and LVS, which the sign-off of run f03 ran on this GDS with the macros as the kit's black
+         boxes
+       * density, which was not run
+
+The flat setup of +0.329 ns differs from sign-off's +0.414 ns (run f03), which comes from sign-off's
+own extraction.
+
+What the chip must check
+------------------------
+
+The chip must check these, because the block's sign-off did not:
+
+* Fill and density. The block has filler cells in its rows but no metal or active fill, and the kit's
+  density rules were not run on it. Fill and density are to be checked at chip level after fill, over
+  the block and the keep-out alike.
+* The insides of the macros, which were the kit's black boxes in the block's DRC and LVS.
+* Static IR drop with the chip's own grid, against the chip's share above, and again for the block if
+  the straps differ from the feed points.
+* Hold and setup at every port with the chip's clock tree, on the views or flat with the netlist and
+  parasitics, and the crossings of the chip's own paths into ``clk`` and ``hclk``.
+* Antenna rules on the nets that cross the block's edge, with the block's pin antenna areas.
+* Spacing between the process monitor and the block's shapes at the edges of the keep-out.

@@ -1,0 +1,77 @@
+# hand-off views: abstract, Liberty by corner, netlists, parasitics, constraints, GDS
+
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEWS_SCRATCH := $(BUILD_DIR)/views_run
+VIEW_SOURCES := $(FINAL) $(BUILD_DIR)/final/bsu_final.gds
+VIEW_SPEF := slow:bsu_final_slow.spef typ:bsu_final.spef fast:bsu_final_fast.spef
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,bsu.lef bsu.gds bsu.v bsu_pg.v bsu_common.sdc \
+	$(foreach corner,$(VIEW_CORNERS),bsu_$(corner).lib bsu_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),bsu_$(mode).sdc bsu_$(mode)_resolved.sdc))
+TECH_LEF := $(call view,lef,sg13g2_tech.lef)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(call view,lef,$(macro).lef))
+COVERED_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
+CHIP_LAYERS := TopVia2 TopMetal2
+
+.PHONY: views check-views test-check-views
+
+views: $(VIEW_FILES)
+
+# Each timing view is written in a session of its own, so that no corner
+# takes another's arcs.
+$(VIEW_FILES) &: $(VIEW_SOURCES) flow/views.tcl flow/lef_abstract.py $(CONSTRAINTS)
+	rm -rf $(VIEWS_DIR) $(VIEWS_SCRATCH)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_SCRATCH)
+	for corner in $(VIEW_CORNERS); do \
+		VIEWS_DIR=$(VIEWS_DIR) VIEWS_SCRATCH=$(VIEWS_SCRATCH) VIEW_CORNER=$$corner \
+		$(call backend_layout,flow/views.tcl,$(VIEWS_SCRATCH)/views_$$corner.log) || exit 1; done
+	for mode in $(VIEW_MODES); do \
+		VIEWS_DIR=$(VIEWS_DIR) VIEWS_SCRATCH=$(VIEWS_SCRATCH) VIEW_MODE=$$mode \
+		$(call backend_layout,flow/views.tcl,$(VIEWS_SCRATCH)/views_$$mode.log) || exit 1; done
+	$(PYTHON_EXE) flow/lef_abstract.py --lef $(VIEWS_SCRATCH)/bsu_written.lef --tech $(TECH_LEF) \
+		--keepout $$(cat $(VIEWS_SCRATCH)/keepout.txt) --cover $(COVERED_LAYERS) --chip $(CHIP_LAYERS) \
+		--out $(VIEWS_DIR)/bsu.lef
+	cp $(BUILD_DIR)/final/bsu_final.v $(VIEWS_DIR)/bsu.v
+	cp $(BUILD_DIR)/final/bsu_final_pg.v $(VIEWS_DIR)/bsu_pg.v
+	cp $(BUILD_DIR)/final/bsu_final.gds $(VIEWS_DIR)/bsu.gds
+	$(foreach pair,$(VIEW_SPEF),cp $(BUILD_DIR)/final/$(word 2,$(subst :, ,$(pair))) $(VIEWS_DIR)/bsu_$(word 1,$(subst :, ,$(pair))).spef;)
+	cp constraints/bsu_common.sdc $(foreach mode,$(VIEW_MODES),constraints/bsu_$(mode).sdc) $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)
+
+# read-back of a views folder
+# $(call check_views,VIEWS,SCRATCH) reads every view back and fails on the
+# first step that finds a miss. A warning of the layout tool in a read-back
+# session counts as a miss.
+check_session = $(call backend_layout,flow/check_views.tcl,$(1)) || exit 1; \
+	if grep -q WARNING $(1); then grep WARNING $(1); echo "warnings in $(1)"; exit 1; fi; grep '^check views:' $(1)
+check_views = mkdir -p $(2) && \
+	$(PYTHON_EXE) flow/check_views.py files --views $(1) --floorplan flow/floorplan.tcl --tech $(TECH_LEF) \
+		--macro-lefs $(MACRO_LEFS) --map $(KIT)/libs.tech/klayout/tech/sg13g2.map \
+		--cover $(COVERED_LAYERS) --chip $(CHIP_LAYERS) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
+		--wrapper $(2)/views_top.v && \
+	for corner in $(VIEW_CORNERS); do \
+		CHECK_VIEWS_DIR=$(1) CHECK_SCRATCH=$(2) CHECK_CORNER=$$corner \
+		$(call check_session,$(2)/check_$$corner.log); \
+		for mode in $(VIEW_MODES); do \
+			CHECK_VIEWS_DIR=$(1) CHECK_SCRATCH=$(2) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+			$(call check_session,$(2)/check_$${corner}_$$mode.log); done; done && \
+	$(PYTHON_EXE) flow/check_views.py corners $(foreach corner,$(VIEW_CORNERS),$(2)/check_$(corner).txt)
+
+check-views: $(VIEW_FILES)
+	$(call check_views,$(VIEWS_DIR),$(VIEWS_SCRATCH)/check)
+
+# the read-back must reject an abstract that lost a pin
+BROKEN_VIEWS := $(VIEWS_SCRATCH)/broken
+test-check-views: $(VIEW_FILES)
+	rm -rf $(BROKEN_VIEWS)
+	mkdir -p $(BROKEN_VIEWS)/views
+	for file in $(VIEW_FILES); do ln -s $$(realpath $$file) $(BROKEN_VIEWS)/views/; done
+	rm $(BROKEN_VIEWS)/views/bsu.lef
+	sed -f tests/cases/bad_views.sed $(VIEWS_DIR)/bsu.lef > $(BROKEN_VIEWS)/views/bsu.lef
+	if cmp -s $(VIEWS_DIR)/bsu.lef $(BROKEN_VIEWS)/views/bsu.lef; then echo "the pin to remove was not found"; exit 1; fi
+	if ( $(call check_views,$(BROKEN_VIEWS)/views,$(BROKEN_VIEWS)/check) ) > $(BROKEN_VIEWS)/check.log 2>&1; \
+		then echo "the read-back passed an abstract without wt_last"; exit 1; fi
+	grep -q "^MISS bsu_pg.v: port wt_last of the netlist is missing from the LEF$$" $(BROKEN_VIEWS)/check.log \
+		|| { tail -20 $(BROKEN_VIEWS)/check.log; echo "the read-back missed the lost pin"; exit 1; }
+	@echo "the read-back rejects the broken abstract"

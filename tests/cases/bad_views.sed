@@ -1,0 +1,1 @@
+/^  PIN wt_last$/,/^  END wt_last$/d
