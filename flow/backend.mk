@@ -32,7 +32,7 @@ SIGNOFF_SPEF := build/signoff/bsu/parasitics/typ_1p20V_25C.spef
 EXTRACTED_SPEF = $(firstword $(wildcard $(SIGNOFF_SPEF)) $(BUILD_DIR)/final/bsu_final.spef)
 
 .PHONY: cts route eco finish gds power-sources margins figures picture-final \
-	measure-clock measure-utilization measure-rc measure-wns test-backend-checks
+	measure-clock measure-utilization measure-rc measure-wns measure-hold test-backend-checks
 
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/routed.odb
@@ -40,7 +40,7 @@ eco: $(BUILD_DIR)/eco.odb
 finish: $(FINAL)
 gds: $(BUILD_DIR)/final/bsu_final.gds
 power-sources: signoff/power_sources.toml
-figures: measure-clock measure-utilization measure-rc measure-wns margins
+figures: measure-clock measure-utilization measure-rc measure-wns measure-hold margins
 
 $(call stamp,cts): flow/cts.tcl flow/clock_arrival.tcl $(BACKEND_INPUTS) $(BUILD_DIR)/placed.odb
 $(call stamp,route): flow/route.tcl flow/clock_arrival.tcl $(BACKEND_INPUTS) $(BUILD_DIR)/cts.odb
@@ -81,6 +81,8 @@ margins: $(BUILD_DIR)/reports/synth.txt $(BUILD_DIR)/reports/place.txt $(FINAL)
 # the project's own figures
 measure-clock: $(FINAL)
 	$(call measure,flow/measure_clock.tcl,$(BUILD_DIR)/measure_clock.log,clock tree\|^clock skew)
+measure-hold: $(FINAL)
+	$(call measure,flow/measure_hold.tcl,$(BUILD_DIR)/measure_hold.log,hold cells)
 measure-utilization: $(BUILD_DIR)/stitch.odb
 	$(call measure,flow/measure_utilization.tcl,$(BUILD_DIR)/measure_utilization.log,utilization)
 measure-rc: $(FINAL) $(BUILD_DIR)/route_global_slow.spef
@@ -107,6 +109,11 @@ test-backend-checks: $(FINAL) $(BUILD_DIR)/route_global_slow.spef $(BUILD_DIR)/s
 	if MEASURE_DB=$(BUILD_DIR)/tests/skewed_clock_tree.odb $(call backend_run,flow/measure_clock.tcl,$(BUILD_DIR)/tests/measure_skew.log); \
 		then echo "the clock figure passed a tree with a slowed branch"; exit 1; fi
 	grep -q "is over the bound" $(BUILD_DIR)/tests/measure_skew.log
+	CASE_DB=$(BUILD_DIR)/final/bsu_final.odb CASE_OUT=$(BUILD_DIR)/tests \
+		$(call backend_layout,tests/cases/hold_on_critical.tcl,$(BUILD_DIR)/tests/hold_on_critical.log)
+	if MEASURE_DB=$(BUILD_DIR)/tests/hold_on_critical.odb $(call backend_run,flow/measure_hold.tcl,$(BUILD_DIR)/tests/measure_hold.log); \
+		then echo "the hold figure passed a delay cell on the worst setup path"; exit 1; fi
+	grep -q "sit on setup-critical paths" $(BUILD_DIR)/tests/measure_hold.log
 	if MEASURE_DB=$(BUILD_DIR)/tests/unplaced.odb $(call backend_run,flow/measure_utilization.tcl,$(BUILD_DIR)/tests/measure_utilization.log); \
 		then echo "the utilization figure passed unplaced cells"; exit 1; fi
 	grep -q "cells of .* are not placed" $(BUILD_DIR)/tests/measure_utilization.log
