@@ -232,6 +232,31 @@ Clock trees
 centre, with leaf clusters of at most eight sinks (the kit's fanout limit), the macro clock pins about
 0.4 ns early, and the skew among registers bounded. The ``hclk`` tree stays in the north band.
 
+A leaf cluster spans 80 um at most. Without that bound a cluster could take in registers on both
+sides of a macro row, and its wires then detour around the macros, which the tree builder's estimate
+crosses in a straight line. The register file of the engine is spread over band 01, band 23 and the
+north band, so most of its gated branches met that case. On the netlist with the reset change below,
+unbounded clusters gave an extracted ``clk`` skew of 0.61 ns, and bounded clusters 0.27 ns (run record
+Closure of the global-route figures).
+
+The skew among the registers of ``clk`` must stay within 0.35 ns at the slow corner on the extracted
+layout, which is under 5% of the period. Every register-to-register path loses at most the skew
+between its two ends, and the margin table below leaves the clock tree 0.35 ns between the placement
+margin (0.85 ns, ideal clocks) and the clock tree stage's margin (0.50 ns). Registers behind clock
+gates count. The macro clock pins run early on purpose and are reported apart, as their advance over
+the registers that drive and take their data. ``flow/measure_clock.tcl`` fails above the bound.
+
+Core reset
+~~~~~~~~~~
+
+The synchronized core reset (the test-mode select after ``u_core_reset``) reaches about 2,850 register
+and gate pins. At placement its synthesis buffers are taken out, the synchronizer's two registers and
+select go to the centre of the loads, and the net is rebuilt as a tree by place: the loads are split
+by halving the longer side of their box into groups of eight, each group gets a buffer at its centre,
+and the buffers are grouped again in the same way up to the root (``flow/reset_tree.tcl``, about 400
+buffers in three levels). In run f01, slew repair alone had strung 33 buffers across the die from the
+synchronizer to the engine's operand registers, and that recovery check was the worst setup end.
+
 RTL freeze
 ----------
 
@@ -333,4 +358,46 @@ WNS stood this far above sign-off's extracted +0.106 ns, rounded up to 0.05 ns. 
      - 0.50
    * - global route, after repair
      - -0.010
-     - 0.05
+     - 0.80
+
+At global route the margin is not taken from run f01. It is the largest slack that the global-route
+estimate took from one of its twenty worst paths against the extraction (0.75 ns, rounded up), on the
+layout with the electrical margins below. Repair to it reaches every path that the estimate may call
+worst, and strengthens the weak drivers on them, whose delay the spread of the estimate moves most. With
+the earlier 0.05 ns, repair did nothing at global route, and its WNS stood 288 ps under sign-off's.
+
+Electrical margins
+~~~~~~~~~~~~~~~~~~
+
+From placement on, electrical repair keeps each slew to 40% of the library's 2.5 ns limit (1.0 ns)
+and each load to half of the cell's limit (0.15 pF for a drive of one), and buffers of drive one are
+kept out of repair. A last electrical repair follows each stage's setup repair, which adds buffers of
+its own. A weak cell near the library's limits turns the spread of the wire estimate into delay: in run
+f03 an ``a22oi_1`` into 0.17 pF at a 2.17 ns slew read 0.34 ns worse at global route than once
+extracted. The defaults for later blocks carry only the per-stage setup margins.
+
+Global-route figures
+--------------------
+
+Two figures judge the global-route estimate against sign-off's extraction of the final layout. Both are
+measured by the project's own scripts, since sign-off does not.
+
+The WNS correlation compares two setup WNS figures of the functional mode at the slow corner, with
+propagated clocks and the 5% derates of the SDC. The global-route WNS is the first line of the route
+stage's record ``route_repaired``: it is timed after setup and hold repair on the global routes and the
+incremental global route that follows, on the netlist that this repair leaves, with the estimate from
+the kit's extraction rules. The extracted WNS is sign-off's setup slack of the functional mode at the
+slow corner (``setup_slack_func_slow_1p08V_125C_ns``), on sign-off's own extraction of the final
+layout. In between come antenna repair, the detailed route and fill. The post-route ECO stage runs only
+with ``ECO = 1`` and did not run in the release flow, so both figures are taken on the same cells.
+The two must agree within 150 ps (``flow/measure_wns.py``).
+
+The RC correlation compares each net's capacitance in the global-route estimate
+(``route_global_slow.spef``, nominal) with sign-off's typical-corner extraction, over the nets whose
+routed length exceeds 100 um. At least 90% of them must lie within 10% (``flow/measure_rc.py``). The
+target is judged on the wire capacitance. Both files declare no pin capacitance, and the pins of a net
+load it exactly alike on both sides, so adding them only shrinks the estimate's error by their share
+(24% of the total in the median on run f03): a wire error of 13% would pass as 10%. The script also
+prints the figure for the total capacitance that the driver sees (wire and pins from the slow
+Liberty), which is the one that bears on delay.
+

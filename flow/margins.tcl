@@ -6,7 +6,12 @@
 set setup_margin_of(synthesis) 1.50
 set setup_margin_of(placement) 0.85
 set setup_margin_of(clock_tree) 0.50
-set setup_margin_of(global_route) 0.05
+# At global route the margin is instead the largest slack that the estimate
+# took from one of the twenty worst paths against extraction (0.75 ns, run
+# record Closure of the global-route figures), rounded up. Repair then
+# reaches every path that the estimate may call worst, and strengthens its
+# weak drivers, whose delay the estimate's spread moves most.
+set setup_margin_of(global_route) 0.80
 
 proc check_margin {stage wns} {
   set margin $::setup_margin_of($stage)
