@@ -45,8 +45,8 @@ ci:
 
 # every stage to GDS, the whole sign-off run, then the project's own checks of the layout
 signoff:
-	$(MAKE) gds power-sources picture-final views
+	$(MAKE) gds power-sources picture-final views defaults
 	signoff run signoff/bsu.toml
-	$(MAKE) -k figures scan-check x-check
+	$(MAKE) -k figures compare-paths check-views scan-check x-check
 
 include flow/views.mk
