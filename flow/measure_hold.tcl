@@ -63,6 +63,10 @@ foreach inst $hold_cells {
   if {[llength $end]} {
     lassign $end end_inst end_pin
     set kind [expr {$end_pin in {SCD} ? "scan input" : ([string match A_* $end_pin] ? "macro input" : "data input")}]
+  } elseif {[llength [$net getBTerms]]} {
+    set end_inst port
+    set end_pin [[lindex [$net getBTerms] 0] getName]
+    set kind "output port"
   } else {
     set load [lindex [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
     if {$load eq ""} { error "hold cells: [$inst getName] drives nothing" }

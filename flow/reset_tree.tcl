@@ -80,8 +80,9 @@ set points [lmap iterm $loads {
 }]
 set level 0
 set inserted 0
-while {[llength $points] > 8} {
-  set cell [expr {$level ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+set tree {}
+while {[llength $points] > 1} {
+  set cell [expr {$level ? ([llength $points] > 8 ? "sg13g2_buf_8" : "sg13g2_buf_16") : "sg13g2_buf_4"}]
   set next {}
   foreach group [split_groups $points 8] {
     set x [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]] / double([llength $group]))}]
@@ -90,9 +91,16 @@ while {[llength $points] > 8} {
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name core_reset_buffer_$inserted -net_name core_reset_$inserted]
     lappend next [list $x $y "[get_full_name $buffer]/A"]
+    lappend tree $buffer
     incr inserted
   }
   set points $next
   incr level
 }
 puts "reset tree: $inserted buffers in $level levels, [llength $points] on the root net"
+
+# The tree is held as built. Setup and electrical repair would otherwise
+# resize its buffers down and buffer its nets again, which strung up to
+# fifteen buffers between the synchronizer and a register.
+set_dont_touch $tree
+foreach buffer $tree { set_dont_touch [get_nets -of_objects [get_pins [get_full_name $buffer]/X]] }

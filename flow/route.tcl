@@ -37,7 +37,9 @@ report_stage route_global
 source flow/margins.tcl
 set_dont_use $repair_dont_use
 set setup_margin $setup_margin_of(global_route)
-set hold_margin 0.1
+# Hold into the SRAM BIST inputs read up to 0.08 ns worse once extracted,
+# so global routes keep 0.15 ns in hand.
+set hold_margin 0.15
 global_route -start_incremental
 # A second electrical repair mends the slews that setup repair leaves on
 # long nets, and a second setup repair regains what that costs. A last
