@@ -162,7 +162,30 @@ the plan and the requirements, and P1 from the first global route, which changed
        registers, which never need it.
      - minor
      - The wide data registers that are used only after a qualifier that is reset has loaded them lost
-       their reset (724 flops, table in the Beam-steering unit specification, section RTL freeze). The layout flow takes its own
-       part of the fix.
+       their reset (724 flops, table in the Beam-steering unit specification, section RTL freeze). The
+       placement stage moves the synchronizer to the centre of its loads and builds the net as a tree
+       by place, eight loads a net, which later repairs leave as built.
      - every bench run in both simulators, compared with the model, and the engine unit check;
-       the four-state reset check; recovery slack in the next whole sign-off run
+       the four-state reset check; recovery slack of the reset tree (4.30 ns, run record Closure of
+       the global-route figures) and the whole sign-off run
+   * - F2
+     - The register skew of ``clk`` at slow grew from 0.225 ns (run f01) to 0.390 ns (run f03), over 5%
+       of the period.
+     - minor
+     - Leaf clusters of the tree span 80 um at most, so that no leaf reaches across a macro row. The
+       skew bound of 0.35 ns is derived from the margin table, and the clock figure fails above it.
+     - clock figure on every layout (0.298 ns on layout c4) and its slowed-branch bad input
+   * - F3
+     - Hold at fast stood at +0.058 ns in run f03, and the number and place of the hold buffers were not
+       recorded.
+     - minor
+     - The hold figure lists every hold cell with the input it delays and fails on one in a path with
+       under 0.5 ns of setup slack. Global routes keep 0.15 ns of hold, since the SRAM BIST inputs
+       read up to 0.08 ns worse once extracted.
+     - hold figure on every layout and its bad input (a delay cell on the worst setup path)
+   * - F4
+     - The kit's density rules were not run in DRC, and nothing said so outside the run records.
+     - minor
+     - The README and the integration notes state that fill and density are checked at chip level
+       after fill and were not checked on the block.
+     - none on the block; the chip's DRC after fill
