@@ -449,6 +449,13 @@ that the rule sets aside are not counted.
 (1) With the new checks of the core reset, memory test and ``cases`` runs already in place, but not
 the check of solution frames in the latency runs.
 
+The line numbers below refer to the RTL of commit bfb6e81. The reset change of commit bec94f0 (the
+specification, section RTL freeze) moved lines in ``bsu_mac.sv``, ``bsu_attitude.sv`` and
+``bsu_table_port.sv``, and the seed 1 survivor at ``bsu_attitude.sv:50`` (the increment register never
+reset) can no longer be drawn, because that register has no reset now. The default draw was run again
+on the changed RTL and kept the same four survivors (26 of 30 and 20 of 20, the accumulate survivor now
+at line 263). The seeded draws were not run again.
+
 Survivors caught by a new check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
