@@ -24,17 +24,8 @@ foreach path $inputs {
 if {$side eq "global"} {
   source $build/setup/cells.tcl
   source tools/layout_hooks.tcl
-  define_corners slow fast
-  read_lef $tech_lef
-  read_lef $cell_lef
-  foreach lef $macro_lefs { read_lef $lef }
-  foreach corner {slow fast} {
-    foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
-  }
-  read_db $database
-  set ::clock_tree_built 1
-  read_sdc constraints/bsu_func.sdc
-  set_propagated_clock [all_clocks]
+  read_corner_views
+  read_timed_database $database
   source $build/setup/rc.tcl
   estimate_from_rules $kit_root/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   estimate_parasitics -global_routing -spef_file [file rootname $output].spef

@@ -31,3 +31,22 @@ proc corner_libs {corner} {
 
 set build $::env(BUILD_DIR)
 set thread_count $::env(FLOW_THREADS)
+
+# both corners' views
+proc read_corner_views {} {
+  define_corners slow fast
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs { read_lef $lef }
+  foreach corner {slow fast} {
+    foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+  }
+}
+
+# a database with its clock trees, in the functional mode
+proc read_timed_database {database} {
+  read_db $database
+  set ::clock_tree_built 1
+  read_sdc constraints/bsu_func.sdc
+  set_propagated_clock [all_clocks]
+}

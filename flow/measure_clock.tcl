@@ -7,17 +7,8 @@ foreach path [list $database [format $parasitics slow] [format $parasitics fast]
   if {![file exists $path]} { error "clock tree: $path is missing" }
 }
 
-define_corners slow fast
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs { read_lef $lef }
-foreach corner {slow fast} {
-  foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
-}
-read_db $database
-set ::clock_tree_built 1
-read_sdc constraints/bsu_func.sdc
-set_propagated_clock [all_clocks]
+read_corner_views
+read_timed_database $database
 foreach corner {slow fast} { read_spef -corner $corner [format $parasitics $corner] }
 
 set block [ord::get_db_block]

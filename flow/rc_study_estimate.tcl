@@ -8,17 +8,8 @@ set parasitics $::env(RC_SPEF)
 set crowding [expr {[info exists ::env(RC_CROWDING)] ? $::env(RC_CROWDING) : "none"}]
 if {![file exists $database]} { error "rc study: $database is missing" }
 
-define_corners slow fast
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs { read_lef $lef }
-foreach corner {slow fast} {
-  foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
-}
-read_db $database
-set ::clock_tree_built 1
-read_sdc constraints/bsu_func.sdc
-set_propagated_clock [all_clocks]
+read_corner_views
+read_timed_database $database
 source $build/setup/rc.tcl
 set rules_path $kit_root/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 estimate_from_rules $rules_path

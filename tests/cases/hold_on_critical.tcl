@@ -1,16 +1,7 @@
 source flow/kit.tcl
 
-define_corners slow fast
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs { read_lef $lef }
-foreach corner {slow fast} {
-  foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
-}
-read_db $::env(CASE_DB)
-set ::clock_tree_built 1
-read_sdc constraints/bsu_func.sdc
-set_propagated_clock [all_clocks]
+read_corner_views
+read_timed_database $::env(CASE_DB)
 foreach corner {slow fast} { read_spef -corner $corner $build/final/bsu_final_$corner.spef }
 set block [ord::get_db_block]
 
