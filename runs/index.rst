@@ -73,6 +73,30 @@ causes and fixes.
      - 0
      - 0
      - 1,459,313
+   * - c2 (closure: reset tree, electrical margins, bounded clock clusters)
+     - sign-off slack only
+     - +0.818
+     - 0
+     - +0.061
+     - 0
+     - 0 (router)
+     - 1,480,794
+   * - c3 (closure: repair at global route to 0.80 ns)
+     - sign-off slack only
+     - +1.424
+     - 0
+     - +0.060
+     - 0
+     - 0 (router)
+     - 1,482,521
+   * - c4 (closure: reset tree held, 0.15 ns of hold at global route)
+     - sign-off slack and electrical only
+     - +0.735
+     - 0
+     - +0.093
+     - 0
+     - 0 (router)
+     - 1,487,483
 
 The first route stopped at global route, and its timing is the clock tree stage's, on estimates.
 The channel trial ran on a trial floorplan, which the committed floorplan then took over. The DRC
