@@ -55,7 +55,9 @@ Files
      - routing track offset and pitch in x and y for each layer, in um
      - ``tracks.info``
    * - ``margins.txt``
-     - setup margin in ns of each stage (synthesis, placement, clock tree, global route)
+     - setup margin in ns of each stage (synthesis, placement, clock tree, global route), and the
+       electrical margins of repair from placement on (percent of each slew and load limit kept in
+       hand) with the cells kept out of repair
      - ``flow/margins.tcl``
 
 Derivation
@@ -97,10 +99,12 @@ failures otherwise, leaving no defaults folder. It checks that:
 - the tracks are those of the kit's track file
 - every stage has a margin of 0 ns or more, and no margin is given for a stage that the defaults do
   not know
+- each electrical margin is a percentage from 0 to under 100, and every cell kept out of repair is in
+  the kit
 
 A line of ``rc.tcl`` or ``tracks.tcl`` that the generator does not understand is a failure.
 ``make test-defaults`` runs the generator on an unchanged copy of the set-up, which must pass, and
-then on 27 bad inputs made by ``tests/cases/bad_defaults.tcl``, each of which must fail with the
+then on 29 bad inputs made by ``tests/cases/bad_defaults.tcl``, each of which must fail with the
 message expected of it and write nothing. Most are copies of the set-up with one edit, such as a clock
 buffer that the kit lacks, a kit exclusion dropped, a changed Metal3 capacitance, a changed Metal2
 pitch or a negative placement margin. Four give the generator a platform in which one view is edited
@@ -122,9 +126,13 @@ route gives each net, which the global route cannot foresee.
 The setup margins were set from the first whole sign-off run, run f01 (run record Run f01: first whole
 sign-off). Each is the slow-corner setup slack that the stage showed above sign-off's extracted
 +0.106 ns, rounded up to 0.05 ns (Beam-steering unit specification, section Setup margins by
-stage). At global route, where run f01 stood 0.116 ns below the sign-off slack, the margin is
-0.05 ns. Run f03 repaired every stage to these margins and signed off with +0.414 ns of setup slack and
-+0.058 ns of hold slack. The margins were measured on this block alone.
+stage). At global route the margin is 0.80 ns instead: the largest slack that the global-route
+estimate took from one of its twenty worst paths against extraction, rounded up, so that repair there
+strengthens the weak drivers of every path that the estimate may call worst (run record Closure of the
+global-route figures). The electrical margins (slews to 40% of the library limit, loads to half of
+each cell's limit, no buffer of drive one in repair) come from the same record. Release 1.0 repaired
+every stage to these margins and signed off with +0.735 ns of setup slack and +0.093 ns of hold slack.
+The margins were measured on this block alone.
 
 Use in a later block
 --------------------

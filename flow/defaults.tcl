@@ -218,7 +218,19 @@ set stages {synthesis placement clock_tree global_route}
 set reader [interp create]
 $reader eval [list source $margins_path]
 set margin_of [$reader eval {array get setup_margin_of}]
+foreach name {slew_margin cap_margin repair_dont_use} {
+  set $name [expr {[$reader eval [list info exists $name]] ? [$reader eval [list set $name]] : ""}]
+}
 interp delete $reader
+foreach name {slew_margin cap_margin} {
+  set value [set $name]
+  if {![string is double -strict $value] || $value < 0 || $value >= 100} { fail "$name $value is not a percentage from 0 to under 100" }
+}
+foreach name $repair_dont_use {
+  dict for {source cells} $kit_cells {
+    if {$name ni $cells} { fail "repair don't-use cell $name is not in $source" }
+  }
+}
 foreach stage $stages {
   if {![dict exists $margin_of $stage]} { fail "[file tail $margins_path] has no margin for $stage"; continue }
   set margin [dict get $margin_of $stage]
@@ -278,6 +290,9 @@ set rows [list [format "%-14s %s" "# stage" setup_margin_ns]]
 foreach stage $stages {
   lappend rows [format "%-14s %.2f" $stage [dict get $margin_of $stage]]
 }
+lappend rows "# electrical repair from placement on: percent of each limit kept in hand, and cells kept out"
+lappend rows [format "%-14s %s" slew_margin $slew_margin] [format "%-14s %s" cap_margin $cap_margin]
+lappend rows [format "%-14s %s" repair_dont_use $repair_dont_use]
 write_defaults margins.txt $margins_path $rows
 
 puts "defaults: [llength [glob $out/*]] files in $out, every cell in the kit, RC and tracks as the kit gives them"

@@ -99,6 +99,12 @@ bad_case margin_missing "has no margin for global_route" margins.tcl {
 bad_case margin_unknown "a margin for detailed_route, a stage the defaults do not know" margins.tcl {
   string cat $text "set setup_margin_of(detailed_route) 0.02\n"
 }
+bad_case slew_margin "slew_margin 120 is not a percentage from 0 to under 100" margins.tcl {
+  string cat $text "set slew_margin 120\n"
+}
+bad_case repair_cell "repair don't-use cell sg13g2_buf_3 is not in" margins.tcl {
+  string cat $text "set repair_dont_use {sg13g2_buf_3}\n"
+}
 
 # platforms with one view edited
 # Every other view of the platform is linked, so that the case differs from
