@@ -103,15 +103,15 @@ test-backend-checks: $(FINAL) $(BUILD_DIR)/route_global_slow.spef $(BUILD_DIR)/s
 	mkdir -p $(BUILD_DIR)/tests
 	CASE_DB=$(BUILD_DIR)/final/bsu_final.odb CASE_OUT=$(BUILD_DIR)/tests \
 		$(call backend_layout,tests/cases/bad_clock_tree.tcl,$(BUILD_DIR)/tests/bad_clock_tree.log)
-	if MEASURE_DB=$(BUILD_DIR)/tests/no_clock_tree.odb $(call backend_run,flow/measure_clock.tcl,$(BUILD_DIR)/tests/measure_clock.log); \
+	if MEASURE_DB=$(BUILD_DIR)/tests/no_clock_tree.odb MEASURE_REPORT=$(BUILD_DIR)/tests/clock_tree.txt $(call backend_run,flow/measure_clock.tcl,$(BUILD_DIR)/tests/measure_clock.log); \
 		then echo "the clock figure passed registers without a tree"; exit 1; fi
 	grep -q "is not behind a buffer of the clk tree" $(BUILD_DIR)/tests/measure_clock.log
-	if MEASURE_DB=$(BUILD_DIR)/tests/skewed_clock_tree.odb $(call backend_run,flow/measure_clock.tcl,$(BUILD_DIR)/tests/measure_skew.log); \
+	if MEASURE_DB=$(BUILD_DIR)/tests/skewed_clock_tree.odb MEASURE_REPORT=$(BUILD_DIR)/tests/clock_tree.txt $(call backend_run,flow/measure_clock.tcl,$(BUILD_DIR)/tests/measure_skew.log); \
 		then echo "the clock figure passed a tree with a slowed branch"; exit 1; fi
 	grep -q "is over the bound" $(BUILD_DIR)/tests/measure_skew.log
 	CASE_DB=$(BUILD_DIR)/final/bsu_final.odb CASE_OUT=$(BUILD_DIR)/tests \
 		$(call backend_layout,tests/cases/hold_on_critical.tcl,$(BUILD_DIR)/tests/hold_on_critical.log)
-	if MEASURE_DB=$(BUILD_DIR)/tests/hold_on_critical.odb $(call backend_run,flow/measure_hold.tcl,$(BUILD_DIR)/tests/measure_hold.log); \
+	if MEASURE_DB=$(BUILD_DIR)/tests/hold_on_critical.odb MEASURE_REPORT=$(BUILD_DIR)/tests/hold_cells.txt $(call backend_run,flow/measure_hold.tcl,$(BUILD_DIR)/tests/measure_hold.log); \
 		then echo "the hold figure passed a delay cell on the worst setup path"; exit 1; fi
 	grep -q "sit on setup-critical paths" $(BUILD_DIR)/tests/measure_hold.log
 	if MEASURE_DB=$(BUILD_DIR)/tests/unplaced.odb $(call backend_run,flow/measure_utilization.tcl,$(BUILD_DIR)/tests/measure_utilization.log); \

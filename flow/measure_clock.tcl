@@ -3,6 +3,7 @@ set_thread_count $thread_count
 
 set database [expr {[info exists ::env(MEASURE_DB)] ? $::env(MEASURE_DB) : "$build/final/bsu_final.odb"}]
 set parasitics [expr {[info exists ::env(MEASURE_SPEF)] ? $::env(MEASURE_SPEF) : "$build/final/bsu_final_%s.spef"}]
+set report_path [expr {[info exists ::env(MEASURE_REPORT)] ? $::env(MEASURE_REPORT) : "$build/reports/clock_tree.txt"}]
 foreach path [list $database [format $parasitics slow] [format $parasitics fast]] {
   if {![file exists $path]} { error "clock tree: $path is missing" }
 }
@@ -16,7 +17,7 @@ source flow/clock_arrival.tcl
 
 # registers of each clock
 set figures {}
-set report [open $build/reports/clock_tree.txt w]
+set report [open $report_path w]
 foreach clock {clk hclk} {
   set pins [get_pins -quiet [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins]]
   set registers {}

@@ -3,6 +3,7 @@ set_thread_count $thread_count
 
 set database [expr {[info exists ::env(MEASURE_DB)] ? $::env(MEASURE_DB) : "$build/final/bsu_final.odb"}]
 set parasitics [expr {[info exists ::env(MEASURE_SPEF)] ? $::env(MEASURE_SPEF) : "$build/final/bsu_final_%s.spef"}]
+set report_path [expr {[info exists ::env(MEASURE_REPORT)] ? $::env(MEASURE_REPORT) : "$build/reports/hold_cells.txt"}]
 foreach path [list $database [format $parasitics slow] [format $parasitics fast]] {
   if {![file exists $path]} { error "hold cells: $path is missing" }
 }
@@ -47,7 +48,7 @@ set kinds {}
 set groups {}
 set worst ""
 set critical {}
-set report [open $build/reports/hold_cells.txt w]
+set report [open $report_path w]
 foreach inst $hold_cells {
   set net [[$inst findITerm X] getNet]
   set end [end_of $net 0]
