@@ -4,7 +4,7 @@ Integration notes
 The beam-steering unit is delivered as one hardened block (``bsu``) for the antenna controller chip.
 These notes give what the chip needs to place, connect, power and time it, and what the chip must
 still check. The port behaviour is specified in the beam-steering unit interface. Every figure below
-comes from the final layout of run f03 and from its views, unless another run is named.
+comes from the final layout of release 1.0 (run r1) and from its views, unless another run is named.
 
 Outline and pins
 ----------------
@@ -91,10 +91,10 @@ sign-off IR check again.
 
 The specification holds the static IR drop to 3% (36 mV) of the 1.2 V supply on each rail. Counted
 from the chip's supply to the block's cells, that budget is shared. The block's part, from the feed
-points to its cells, was 0.120% (1.44 mV) in run f03, which leaves the chip 2.88% (34.56 mV) on each
+points to its cells, was 0.114% (1.37 mV) in run r1, which leaves the chip 2.886% (34.63 mV) on each
 rail from its supply to the TopMetal2 straps at the feed points. The block's figure is an estimate,
 because the macros enter the analysis as their abstracts and the drop inside them is not part of it.
-The block's power on the workload at the typical corner was 31.5 mW in run f03. That figure is an
+The block's power on the workload at the typical corner was 32.4 mW in run r1. That figure is an
 estimate too, since the macros' part of it comes from the kit's Liberty power tables.
 
 Clocks and resets
@@ -108,10 +108,10 @@ Clocks and resets
      - Mean insertion and register skew, slow (fast)
    * - ``clk``
      - core clock, 7.5 ns (133.3 MHz)
-     - 1.892 ns and 0.390 ns (0.816 ns and 0.188 ns)
+     - 1.927 ns and 0.298 ns (0.827 ns and 0.165 ns)
    * - ``hclk``
      - AHB-Lite clock, 20 ns (50 MHz), asynchronous to ``clk``
-     - 0.505 ns and 0.009 ns (0.214 ns and 0.008 ns)
+     - 0.538 ns and 0.012 ns (0.227 ns and 0.010 ns)
    * - ``rst_n``
      - core reset, active low, synchronized inside
      -
@@ -119,11 +119,11 @@ Clocks and resets
      - AHB-Lite bus reset, active low, released synchronously to ``hclk`` by the bus's reset controller
      -
 
-The insertion figures are those of ``make measure-clock`` on the final layout of run f03. The macro
-clock pins are clocked 0.294 to 0.445 ns ahead of their registers at the fast corner. The timing views
+The insertion figures are those of ``make measure-clock`` on the final layout of run r1. The macro
+clock pins are clocked 0.347 to 0.451 ns ahead of their registers at the fast corner. The timing views
 carry the block's own clock trees, so the chip must time with propagated clocks and balance its own
 tree to the block's insertion. An input launched at the block's clock pin therefore needs hold time
-there. The read-back of the views gives 1.198 ns at slow, 0.793 ns at typical and 0.557 ns at fast for
+there. The read-back of the views gives 1.128 ns at slow, 0.725 ns at typical and 0.505 ns at fast for
 ``wt_ready`` with no external delay.
 
 Each reset must stay asserted for at least 120 ns (6 ``hclk`` cycles, 16 ``clk`` cycles) with both
@@ -280,7 +280,7 @@ Read-back
 ---------
 
 ``make check-views`` fails on any miss, and ``make test-check-views`` shows that it rejects an abstract
-that has lost the pin ``wt_last``. On the views of run f03 it gave these results.
+that has lost the pin ``wt_last``. On the views of run r1 it gave these results.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +305,7 @@ that has lost the pin ``wt_last``. On the views of run f03 it gave these results
        * area equal to the outline, leakage present
        * supply and temperature of the corner
        * paths from ``clk`` through the block to ``wt_valid`` and from ``wt_ready`` into it, timed at
-         each corner and falling from slow to fast (clock-to-output 2.361, 1.516 and 1.029 ns)
+         each corner and falling from slow to fast (clock-to-output 2.471, 1.561 and 1.047 ns)
      - * every other arc against flat timing
        * the minimum period and pulse width checks
        * path exceptions with ``-to`` or ``-through``, which the layout tool leaves out of the models,
@@ -315,28 +315,28 @@ that has lost the pin ``wt_last``. On the views of run f03 it gave these results
        * every cell of ``bsu_pg.v`` on the supplies
        * ``bsu.v`` linked and timed flat with the kit's libraries
      - * simulation and equivalence of these copies (sign-off proved the final netlist equal to the RTL
-         in run f03)
+         in run r1)
        * LVS
    * - ``bsu_*.spef``
      - * read onto ``bsu.v`` at each corner
-       * every driver annotated except four leaf buffers of the ``clk`` tree whose nets have no load
+       * every driver annotated except three drivers whose nets have no load
      - * the values against the sign-off extraction
    * - SDC
      - * the files that the mode SDC files source from the project are present
        * each resolved file read onto ``bsu.v`` at each corner with setup and hold met (func setup
-         +0.329 ns at slow and hold +0.061 ns at fast, within 1 ps of the flow's final stage record,
-         and shift +5.672 ns and +0.061 ns)
+         +0.686 ns at slow and hold +0.094 ns at fast, within 5 ps of the flow's final stage record,
+         and shift +5.754 ns and +0.094 ns)
      - * the mode files with the sign-off SDC procedures at chip level
    * - ``bsu.gds``
      - * read into KLayout, with the top cell ``bsu`` alone and its box equal to the abstract's size
        * both macros present as the kit's layouts, as many as the netlist has
        * no shape on TopVia2 or TopMetal2
        * the keep-out free of shapes but for the cell overhang at its west and south edges
-     - * DRC and LVS, which the sign-off of run f03 ran on this GDS with the macros as the kit's black
+     - * DRC and LVS, which the sign-off of run r1 ran on this GDS with the macros as the kit's black
          boxes
        * density, which was not run
 
-The flat setup of +0.329 ns differs from sign-off's +0.414 ns (run f03), which comes from sign-off's
+The flat setup of +0.686 ns differs from sign-off's +0.735 ns (run r1), which comes from sign-off's
 own extraction.
 
 What the chip must check

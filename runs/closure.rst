@@ -6,8 +6,8 @@ skew, the core reset distribution, the global-route WNS correlation and the hold
 below was made in the working build folder from the commits named, with the flow's thread counts.
 Sign-off figures come from ``signoff run signoff/bsu.toml --only slack,electrical`` on the layout of
 that row. Rows marked "flow" give the flow's own extraction (``bsu_final_slow.spef``) where sign-off
-was not run. The RC correlation has a record of its own (RC correlation at global route, and Double
-spacing for long nets).
+was not run. The RC correlation has records of its own (RC correlation at global route, and Spacing rule
+for long nets).
 
 .. list-table::
    :header-rows: 1

@@ -7,63 +7,81 @@ into the array frame, and streams a delay, phase and gain for every element and 
 of four 24-bit weights per frame. It is one flat IHP SG13G2 block with eight SRAM macros, closed at
 133 MHz (7.5 ns) at the slow corner.
 
-<img src="runs/f03_layout_small.png" width="480" alt="routed layout">
+<img src="runs/release_layout_small.png" width="480" alt="routed layout">
 
-*Routed layout (run f03): four macro rows with logic bands between them, the west channel and the gap
-in each row, and the keep-out in the north-east corner.*
+*Routed layout of release 1.0: four macro rows with logic bands between them, the west channel and the
+gap in each row, and the keep-out in the north-east corner.*
 
-## Status
+## Release 1.0
 
-`signoff run signoff/bsu.toml` gives **SIGNOFF PASS** (29 checks passed, run f03, commit e7b3914, RTL
-frozen at de0b73c). The block is nevertheless **not done**: two of the specification's targets that
-the command does not measure are missed, the global-route RC correlation and the global-route WNS
-correlation, and the locked planned size misstates the specification. These stand in
-`signoff/pending`, with their figures and causes in the run records.
+Release 1.0 is commit 309343f. `make signoff` from a clean checkout of that commit (run r1, run record
+Release 1.0) rebuilt every stage from the RTL to GDS, the views and the defaults, and
+`signoff run signoff/bsu.toml` gave **SIGNOFF PASS** (30 checks passed; frozen, rebuilt, levels and
+faults not applicable). The project's own scripts of the layout passed, except the global-route RC
+correlation, which stands in `signoff/pending`. **The design is not signed off at that target**: 55.1%
+of the nets over 100 um have a global-route capacitance within 10% of the extraction, against 90%.
 
-| Target (specification) | Limit | Measured | Run, commit |
-|---|---|---|---|
-| setup, func, slow corner, extracted, 5% OCV | >= 0 | +0.414 ns | f03, e7b3914 |
-| hold, every mode, fast corner | >= 0 | +0.058 ns | f03, e7b3914 |
-| scan shift (40 ns), setup and hold | >= 0 | +5.697 ns, +0.058 ns | f03, e7b3914 |
-| DRC (kit deck), LVS, router, antennas | clean | 0, 11 of 11, 0, 0 | f03, e7b3914 |
-| static IR drop per rail | <= 3% (36 mV) | 0.120% (1.44 mV) | f03, e7b3914 |
-| starting utilization | 53% | 53.32% | f03, e7b3914 |
-| placed density of every region, after repair | <= 65% | 63.6% (band 23) | f03, e7b3914 |
-| placed WNS, slow corner, ideal clocks | >= -0.375 ns | +1.24 ns | f03, e7b3914 |
-| frame of 512 words, unstalled | <= 512 cycles | 512 | f03 bench, e7b3914 |
-| monopulse sample to first corrected word | <= 320 cycles | 201 (worst run) | f03 bench, e7b3914 |
-| coverage, lines and branches | >= 90% | 99.3%, 98.8% | f03, e7b3914 |
-| mutants caught, all and control | >= 85%, >= 70% | 86.7%, 100% | f03, e7b3914 |
-| global-route RC correlation | 90% of nets over 100 um within 10% | 53.1% (missed) | f03, e7b3914 |
-| global-route WNS against extracted WNS | within 150 ps | 344 ps (missed; 116 ps on f01) | f03, e7b3914 |
-| clk insertion and skew at slow | | 1.892 ns, 0.390 ns | f03, e7b3914 |
-| cells at first synthesis | about 32,000 | 38,414 | f03, e7b3914 |
+| Target (specification) | Limit | Measured in run r1 |
+|---|---|---|
+| setup, func, slow corner, extracted, 5% OCV | >= 0 | +0.735 ns |
+| hold, every mode, fast corner | >= 0 | +0.093 ns |
+| scan shift (40 ns), setup and hold | >= 0 | +5.774 ns, +0.093 ns |
+| DRC (kit deck), LVS, router, antennas | clean | 0, 11 of 11, 0, 0 |
+| static IR drop per rail | <= 3% (36 mV) | 0.114% (1.37 mV) |
+| die area, frozen at RTL freeze | 2,268,380 to 2,268,382 um2 | 2,268,381 um2 (1,840.80 x 1,232.28 um) |
+| starting utilization on that outline | 53%, within one row (0.45%) | 53.20% |
+| placed density of every region, after repair | <= 65% | 64.3% (band 23) |
+| frame of 512 words, unstalled | <= 512 cycles | 512 |
+| monopulse sample to first corrected word | <= 320 cycles | 201 (worst run) |
+| coverage, lines and branches | >= 90% | 99.3%, 98.8% |
+| mutants caught, all and control | >= 85%, >= 70% | 86.7%, 100% |
+| clk skew among registers, slow, extracted | <= 0.35 ns | 0.298 ns (insertion 1.927 ns) |
+| global-route WNS against extracted WNS | within 150 ps | +0.740 ns against +0.735 ns, 5 ps |
+| global-route RC correlation, wire capacitance | 90% of nets over 100 um within 10% | 55.1% (missed) |
+| the same for total capacitance (wire and pins), not the verdict | | 69.4% |
+| hold cells on setup-critical paths (under 0.5 ns) | none | none of 1,116 |
+| cells | about 32,000 planned, at most 64,000 | 38,360 synthesized, 48,563 placed |
 
-Power on the workload at the typical corner is 31.5 mW (run f03). The run records are in `runs/`,
-with their table in `runs/index.rst`.
+The planned size was an estimate of about 32,000 standard cells. The count at `LANES` = 4 is 38,414
+synthesized cells at RTL freeze and 38,360 after the reset change that followed it. `LANES` stays 4,
+because two lanes (30,468 cells) would need 1,024 cycles a frame, and the locked limits hold the frame
+to 512 cycles (run record Run s01: first synthesis and the lane count). The corrected planned size is therefore about 38,400 cells.
 
-## Layout of the repository
+Power on the workload at the typical corner is 32.4 mW, an estimate, since the macros enter through
+their Liberty power tables. The run records are in `runs/`, with their table in the run index. The path
+from run f03 to this layout, with the attempts behind each change, is in the run record Closure of the
+global-route figures.
 
-| Folder | Content |
-|---|---|
-| `doc/` | specification (`plan.rst`), interface (`interface.rst`), attitude engine (`engine.rst`), design review, verification plan |
-| `rtl/` | SystemVerilog, one module per file; `bsu.sv` is the top |
-| `model/` | bit-exact reference model of the engine and the lanes, program assembler, filter test |
-| `tb/` | self-checking top-level testbench |
-| `tests/` | unit benches and the inputs of the project's own checks (`tests/cases/`) |
-| `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/` | technology set-up, floorplan, grid, scan, placement and later stages, each a Tcl stage |
-| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | sign-off configuration and the specification's locked limits |
-| `runs/` | run records, pictures and worst paths |
+### Closed, open and not checked
+
+Closed since run f03: the outline is frozen and the floorplan takes it as given; the core reset is a
+tree by place from a synchronizer at the centre of its loads, and 724 datapath registers lost a reset
+they did not need; the clock skew has a bound of 0.35 ns, derived in the specification and held by the
+clock figure; hold cells are counted and checked against setup-critical paths; the global-route WNS
+correlation is met; the hand-off views are read back; the defaults for later blocks are built.
+
+Open: the global-route RC correlation (`signoff/pending`). Four attempts, three on the estimate and one
+on the routing, missed it; the spread follows the neighbours that only the detailed route decides
+(run records RC correlation at global route and Spacing rule for long nets).
+
+Not checked on the block:
+
+- Fill and the kit's density rules. The block carries filler cells but no metal or active fill, and
+  sign-off's DRC notes that density was not checked. Fill and density are checked at chip level after
+  fill, as the integration notes state.
+- The macros' insides, which are the kit's black boxes in DRC, LVS and equivalence.
+- 380 of 26,401 compare points of the rtl check (the lane phase multipliers' partial products), which
+  rest on 20,000 random cycles instead of a proof.
+- No project fault is listed for the faults check.
+- The mutant draws with seeds 1 to 3 were not run again after the reset change; the default draw was.
 
 ## Tools
 
-The project needs the machine's synthesis, layout, simulation and equivalence tools (listed with their
-versions and the step each runs in `tools/README.rst`), the `signoff` command, which is the project's
-sign-off, Verilator, OpenROAD (pictures), KLayout, Python 3 with NumPy, and the IHP SG13G2 kit under
-`$PDK_ROOT` with the flow platform under `$FLOW_HOME`. Only `SIGNOFF PASS` from `signoff run
-signoff/bsu.toml` counts as signed off.
+The project needs the machine's synthesis, layout, simulation and equivalence tools (named, with their
+versions and the step each runs, only in `tools/`), the `signoff` command, which is the project's
+sign-off, Verilator, OpenROAD (pictures), KLayout, Python 3 with NumPy and the KLayout module, Tcl,
+and the IHP SG13G2 kit under `$PDK_ROOT` with the flow platform under `$FLOW_HOME`. Only `SIGNOFF
+PASS` from `signoff run signoff/bsu.toml` counts as signed off.
 
 ## Use
 
@@ -74,6 +92,25 @@ signoff/bsu.toml` counts as signed off.
 | `make unit-tests` | unit benches |
 | `make bench` | the top-level testbench in both simulators |
 | `make synth floorplan place` | the flow to the placed design, in `build/bsu/` |
-| `make signoff` | every stage to GDS and the whole sign-off run |
+| `make gds` | every stage to the final layout and its GDS |
+| `make views check-views` | the hand-off views, and each read back |
+| `make defaults` | cell lists, layer RC, tracks and stage margins for the blocks that follow |
+| `make figures compare-paths` | the project's own figures of the layout |
+| `make signoff` | every stage to GDS, views, defaults, the whole sign-off run and the project's checks |
 
 `build/` may be a link to a larger disk. A stage is redone when the content of its inputs changes.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `doc/` | specification (`plan.rst`), interface (`interface.rst`), attitude engine (`engine.rst`), integration notes, flow defaults, design review, verification plan |
+| `rtl/` | SystemVerilog, one module per file; `bsu.sv` is the top |
+| `model/` | bit-exact reference model of the engine and the lanes, program assembler, filter test |
+| `tb/` | self-checking top-level testbench |
+| `tests/` | unit benches and the inputs of the project's own checks (`tests/cases/`) |
+| `constraints/` | SDC for the functional and scan-shift modes |
+| `flow/` | technology set-up, floorplan, grid, scan, placement and later stages, each a Tcl stage, with the figure scripts and the views |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
+| `signoff/` | sign-off configuration and the specification's locked limits |
+| `runs/` | run records, pictures and worst paths |
