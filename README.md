@@ -18,7 +18,7 @@ Release 1.0 is commit 309343f. `make signoff` from a clean checkout of that comm
 Release 1.0) rebuilt every stage from the RTL to GDS, the views and the defaults, and
 `signoff run signoff/bsu.toml` gave **SIGNOFF PASS** (30 checks passed; frozen, rebuilt, levels and
 faults not applicable). The project's own scripts of the layout passed, except the global-route RC
-correlation, which stands in `signoff/pending`. **The design is not signed off at that target**: 55.1%
+correlation, which stands in `signoff/pending`. **The design is not signed off at that target**: 57.6%
 of the nets over 100 um have a global-route capacitance within 10% of the extraction, against 90%.
 
 | Target (specification) | Limit | Measured in run r1 |
@@ -37,8 +37,8 @@ of the nets over 100 um have a global-route capacitance within 10% of the extrac
 | mutants caught, all and control | >= 85%, >= 70% | 86.7%, 100% |
 | clk skew among registers, slow, extracted | <= 0.35 ns | 0.298 ns (insertion 1.927 ns) |
 | global-route WNS against extracted WNS | within 150 ps | +0.740 ns against +0.735 ns, 5 ps |
-| global-route RC correlation, wire capacitance | 90% of nets over 100 um within 10% | 55.1% (missed) |
-| the same for total capacitance (wire and pins), not the verdict | | 69.4% |
+| global-route RC correlation, wire capacitance | 90% of nets over 100 um within 10% | 57.6% (missed) |
+| the same for total capacitance (wire and pins), not the verdict | | 72.2% |
 | hold cells on setup-critical paths (under 0.5 ns) | none | none of 1,116 |
 | cells | about 32,000 planned, at most 64,000 | 38,360 synthesized, 48,563 placed |
 
