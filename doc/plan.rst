@@ -58,7 +58,7 @@ was to be the one whose cell count at first synthesis came nearest the estimate 
 standard cells. Two lanes give 30,468 cells and four give 38,519 (run s01), but only four lanes meet
 the frame of 512 cycles that the locked limits hold, so ``LANES`` stays 4, and only that value is
 verified and signed off. The planned size is therefore 38,414 synthesized cells at ``LANES`` = 4 (the
-frozen netlist of run f01), not 32,000. The specification's ceiling on size is 64,000 cells, twice the
+frozen netlist of run f01), not 32,000, and 38,360 after the reset change described under RTL freeze. The specification's ceiling on size is 64,000 cells, twice the
 estimate, because synthesis settings alone move a cell count by half.
 
 Clocks and resets

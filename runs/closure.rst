@@ -132,6 +132,14 @@ recovery slack, on the flow's extraction::
     core_reset_buffer_34921036/X (sg13g2_buf_4)                  0.55    4.38
     ...component[9]$_DFF_PP0_/RESET_B                             0.07    4.45   slack 4.30
 
+The edge-aligned copy of the reset (``u_core_reset.edge_reset_n``, 101 loads in the output stage at the
+east pins) still reaches the port registers through slew-repair buffers, fifteen in a row on the worst path, with
+2.41 ns of recovery slack at sign-off. The same tree was tried for it (16 buffers in three levels). It
+moved the placement enough that hold repair at global route took 0.33 ns of setup from a clock gate's
+enable in the register file, which setup repair does not take as an end, and the global-route WNS stood
+0.23 ns short of its margin (+0.57 ns against +0.75 ns on the flow's extraction). A last electrical and
+setup repair after hold repair did not mend it, so the tree for the copy was not kept.
+
 Global-route WNS
 ----------------
 
@@ -189,3 +197,5 @@ Not checked
 - The c1 and trial rows were not signed off; their extracted figures are the flow's own.
 - Skew and hold were judged in the functional mode; shift mode was left to sign-off.
 - Only one placement seed and one netlist per row were used.
+- Setup repair does not take clock gating checks as ends, so a gating check can hold the global-route
+  WNS below the repair margin, as on the trial of the port reset tree.

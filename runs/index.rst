@@ -97,6 +97,14 @@ causes and fixes.
      - 0
      - 0 (router)
      - 1,487,483
+   * - r1 (release 1.0, run record Release 1.0)
+     - whole sign-off from a clean checkout, PASS
+     - +0.735
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 1,487,483
 
 The first route stopped at global route, and its timing is the clock tree stage's, on estimates.
 The channel trial ran on a trial floorplan, which the committed floorplan then took over. The DRC

@@ -14,7 +14,7 @@ gap in each row, and the keep-out in the north-east corner.*
 
 ## Release 1.0
 
-Release 1.0 is commit 309343f. `make signoff` from a clean checkout of that commit (run r1, run record
+Release 1.0 is commit a6fb0f5. `make signoff` from a clean checkout of that commit (run r1, run record
 Release 1.0) rebuilt every stage from the RTL to GDS, the views and the defaults, and
 `signoff run signoff/bsu.toml` gave **SIGNOFF PASS** (30 checks passed; frozen, rebuilt, levels and
 faults not applicable). The project's own scripts of the layout passed, except the global-route RC
@@ -30,7 +30,7 @@ of the nets over 100 um have a global-route capacitance within 10% of the extrac
 | static IR drop per rail | <= 3% (36 mV) | 0.114% (1.37 mV) |
 | die area, frozen at RTL freeze | 2,268,380 to 2,268,382 um2 | 2,268,381 um2 (1,840.80 x 1,232.28 um) |
 | starting utilization on that outline | 53%, within one row (0.45%) | 53.20% |
-| placed density of every region, after repair | <= 65% | 64.3% (band 23) |
+| placed density of every region, after repair | <= 65% | 64.7% (band 23, `make check-placed` on the same layout) |
 | frame of 512 words, unstalled | <= 512 cycles | 512 |
 | monopulse sample to first corrected word | <= 320 cycles | 201 (worst run) |
 | coverage, lines and branches | >= 90% | 99.3%, 98.8% |
@@ -45,7 +45,8 @@ of the nets over 100 um have a global-route capacitance within 10% of the extrac
 The planned size was an estimate of about 32,000 standard cells. The count at `LANES` = 4 is 38,414
 synthesized cells at RTL freeze and 38,360 after the reset change that followed it. `LANES` stays 4,
 because two lanes (30,468 cells) would need 1,024 cycles a frame, and the locked limits hold the frame
-to 512 cycles (run record Run s01: first synthesis and the lane count). The corrected planned size is therefore about 38,400 cells.
+to 512 cycles (run record Run s01: first synthesis and the lane count). The corrected planned size is
+therefore about 38,400 cells.
 
 Power on the workload at the typical corner is 32.4 mW, an estimate, since the macros enter through
 their Liberty power tables. The run records are in `runs/`, with their table in the run index. The path
@@ -54,15 +55,28 @@ global-route figures.
 
 ### Closed, open and not checked
 
-Closed since run f03: the outline is frozen and the floorplan takes it as given; the core reset is a
-tree by place from a synchronizer at the centre of its loads, and 724 datapath registers lost a reset
-they did not need; the clock skew has a bound of 0.35 ns, derived in the specification and held by the
-clock figure; hold cells are counted and checked against setup-critical paths; the global-route WNS
-correlation is met; the hand-off views are read back; the defaults for later blocks are built.
+Closed since run f03:
+
+- The outline is frozen, and the floorplan takes it as given.
+- The core reset is a tree by place from a synchronizer at the centre of its loads, and 724 datapath
+  registers lost a reset that they did not need.
+- The clock skew has a bound of 0.35 ns, derived in the specification and held by the clock figure.
+- Hold cells are counted and checked against setup-critical paths.
+- The global-route WNS correlation is met.
+- The hand-off views are read back, and the defaults for later blocks are built.
 
 Open: the global-route RC correlation (`signoff/pending`). Four attempts, three on the estimate and one
-on the routing, missed it; the spread follows the neighbours that only the detailed route decides
-(run records RC correlation at global route and Spacing rule for long nets).
+on the routing, missed it. The spread follows the neighbours that only the detailed route decides (run
+records RC correlation at global route and Spacing rule for long nets). `make signoff` therefore ends
+with an error from the RC figure after everything else has run.
+
+Known weaknesses:
+
+- The edge-aligned copy of the core reset still reaches the 101 port registers through up to fifteen
+  slew-repair buffers (recovery slack 2.41 ns). A tree for it moved the placement and cost the
+  global-route margin, so it was not kept.
+- Setup repair does not take clock gating checks as ends.
+- The SRAM wrappers `bsu_sram_256x32` and `bsu_sram_256x64` repeat about 100 lines.
 
 Not checked on the block:
 
