@@ -454,7 +454,38 @@ specification, section RTL freeze) moved lines in ``bsu_mac.sv``, ``bsu_attitude
 ``bsu_table_port.sv``, and the seed 1 survivor at ``bsu_attitude.sv:50`` (the increment register never
 reset) can no longer be drawn, because that register has no reset now. The default draw was run again
 on the changed RTL and kept the same four survivors (26 of 30 and 20 of 20, the accumulate survivor now
-at line 263). The seeded draws were not run again.
+at line 263). The seeded draws were run again on the changed RTL as well, and each drew partly other
+mutants, since the sites moved:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 42
+
+   * - Draw
+     - All
+     - Control
+     - Survivors
+   * - ``--seed 1``
+     - 27 of 30
+     - 18 of 20
+     - ``bsu_packer.sv:129``, ``bsu_mbist.sv:88`` (``bist_clear``), ``bsu_cdc_fifo.sv:82``,
+       ``bsu_mbist.sv:189``, ``bsu_cdc_fifo.sv:120``
+   * - ``--seed 2``
+     - 27 of 30
+     - 19 of 20
+     - ``bsu_attitude.sv:327``, the inverted bit 1 of the response FIFO's far pointer in its full test,
+       ``bsu_mac.sv:261``, ``bsu_table_port.sv:73``
+   * - ``--seed 3``
+     - 29 of 30
+     - 17 of 20
+     - ``bsu_sequencer.sv:102``, ``bsu_sweep.sv:226``, ``bsu_mbist.sv:88`` (``bist_ren``),
+       ``bsu_cdc_fifo.sv:89``
+
+Each survivor is one of those argued below at its old line, except that the full test of the response
+FIFO now loses the inverted bit 1 of the far pointer instead of bit 1 itself. The flag is then false
+with one entry at one of the four pointer positions, and missed at some positions with four entries.
+The argument for bit 1 below covers both cases, because the slave keeps at most one response in the
+FIFO.
 
 Survivors caught by a new check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -87,7 +87,6 @@ Not checked on the block:
 - 380 of 26,401 compare points of the rtl check (the lane phase multipliers' partial products), which
   rest on 20,000 random cycles instead of a proof.
 - No project fault is listed for the faults check.
-- The mutant draws with seeds 1 to 3 were not run again after the reset change; the default draw was.
 
 ## Tools
 
