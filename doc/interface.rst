@@ -181,10 +181,27 @@ when no other event arrives.
 A frame reads each element's table words when its lane reaches that element. A table write to an
 element and a frame's read of the same element are ordered by the cycle in which each reaches the
 memory: the frame uses the new word if the write landed first, and the old word otherwise. A frame can
-therefore mix old and new words across elements while a table is being loaded. ``SCALE_TX``,
-``SCALE_RX`` and ``CTRL.BEAM_BAND`` are likewise used by each word as it is computed, so a change takes
-effect inside a frame in flight. The host avoids both by loading tables and band settings with
-``FRAME_EN`` clear.
+therefore mix old and new words across elements while a table is being loaded. The host avoids this
+by loading tables with ``FRAME_EN`` clear.
+
+The band settings (``SCALE_TX``, ``SCALE_RX`` and ``CTRL.BEAM_BAND``) follow one of two rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Rule
+   * - 1.0
+     - Each word uses the settings held when it is computed, so a change takes effect inside a frame in
+       flight. The host changes them with ``FRAME_EN`` clear.
+   * - 1.1
+     - Each frame takes the settings held one cycle after its start, and every word of it uses them,
+       including the words of an aborted frame that are sent after the abort. A write that lands in
+       the cycle of a frame start or earlier is used by that frame, and a later one from the next
+       frame start. A frame that starts after the OKAY of the write uses the new settings.
+
+The Band settings at frame start document gives the cycle-level timing of the release 1.1 rule for
+writes in the cycle of a frame start and during an abort.
 
 Weight computation
 ------------------
