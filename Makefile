@@ -50,3 +50,4 @@ signoff:
 	$(MAKE) -k figures compare-paths check-views scan-check x-check
 
 include flow/views.mk
+include flow/eco.mk

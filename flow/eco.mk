@@ -1,0 +1,61 @@
+# functional ECO of release 1.1 on the routed database of release 1.0
+ECO_BUILD := build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+
+.PHONY: eco-sources eco-synth band-eco eco-finish eco-gds
+
+eco-sources: $(ECO_SRC)/applied
+eco-synth: $(ECO_BUILD)/synth/bsu_synth.v
+
+# patched copy of the released sources
+$(call stamp,eco_sources): $(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv tb/*.svh tb/*.sh tb/*.py tb/data/* tb/models/*) design.json
+$(ECO_SRC)/applied: $(call stamp,eco_sources)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb constraints design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+# synthesis of the patched RTL by the release script
+$(call stamp,eco_synth): $(SYNTHESIS_SCRIPT) $(STAGE_INPUTS) $(SETUP) $(CONSTRAINTS) $(ECO_SRC)/applied
+$(ECO_BUILD)/synth/bsu_synth.v: $(call stamp,eco_synth)
+	rm -rf $(ECO_BUILD)/synth
+	mkdir -p $(ECO_BUILD)/synth/rtl
+	cp $(ECO_RTL) $(ECO_BUILD)/synth/rtl/
+	$(call synthesize,$(ECO_BUILD)/synth,$(addprefix $(ECO_BUILD)/synth/,$(RTL)))
+
+# ECO stage on the release's final database, then fill, checks and views
+ECO_START := $(BUILD_DIR)/final/bsu_final.odb
+ECO_FINAL := $(addprefix $(ECO_BUILD)/final/bsu_final,.odb .def .v _pg.v .spef _slow.spef _fast.spef)
+
+$(ECO_BUILD)/setup/cells.tcl: $(SETUP)
+	rm -rf $(ECO_BUILD)/setup
+	mkdir -p $(ECO_BUILD)
+	cp -r $(BUILD_DIR)/setup $(ECO_BUILD)/setup
+
+$(call stamp,band_eco): flow/band_eco.tcl $(BACKEND_INPUTS) $(ECO_START) $(ECO_BUILD)/setup/cells.tcl
+$(ECO_BUILD)/eco.odb $(ECO_BUILD)/scan_chains.txt &: $(call stamp,band_eco)
+	BUILD_DIR=$(ECO_BUILD) ECO_START_DB=$(ECO_START) $(call backend_layout,flow/band_eco.tcl,$(ECO_BUILD)/eco.log)
+
+$(call stamp,eco_finish): flow/finish.tcl $(BACKEND_INPUTS) $(ECO_BUILD)/eco.odb
+$(ECO_FINAL) &: $(call stamp,eco_finish)
+	mkdir -p $(ECO_BUILD)/final
+	BUILD_DIR=$(ECO_BUILD) ROUTED_DB=$(ECO_BUILD)/eco.odb $(call backend_layout,flow/finish.tcl,$(ECO_BUILD)/finish.log)
+
+band-eco: $(ECO_BUILD)/eco.odb
+eco-finish: $(ECO_FINAL)
+
+# design file of the patched copy, for sign-off
+# Sources and bench data are taken from the copy, so every path in it and
+# the bench's data folder point there.
+$(ECO_BUILD)/design.json: $(ECO_SRC)/applied flow/eco_design.py
+	$(PYTHON_EXE) flow/eco_design.py --design $(ECO_SRC)/design.json --root $(ECO_SRC) --out $@
+
+# GDS of the ECO layout
+$(call stamp,eco_gds): flow/gds.py $(ECO_BUILD)/final/bsu_final.def $(LAYOUT_LEFS) $(KIT_GDS) $(KLAYOUT_TECH)
+$(ECO_BUILD)/final/bsu_final.gds: $(call stamp,eco_gds)
+	$(PYTHON_EXE) flow/gds.py --def $(ECO_BUILD)/final/bsu_final.def --tech $(KLAYOUT_TECH) \
+		--lef $(LAYOUT_LEFS) --gds $(KIT_GDS) --out $@ > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
+eco-gds: $(ECO_BUILD)/final/bsu_final.gds $(ECO_BUILD)/design.json
