@@ -19,7 +19,7 @@ help:
 	@echo "scan-check        shift through every chain of the placed netlist"
 	@echo "x-check           control outputs known after reset, four-state, from an unknown start"
 	@echo "ci                what continuous integration runs"
-	@echo "signoff           every stage to GDS and the whole sign-off run"
+	@echo "signoff           every stage to GDS and the whole sign-off run, release 1.0 and the 1.1 ECO"
 	@echo "views             hand-off views: LEF, Liberty by corner, netlist, SPEF, SDC, GDS"
 	@echo "check-views       every view read back: LEF and Liberty timed, GDS, pins against the netlist"
 	@echo "defaults          cell lists, layer RC, tracks and stage margins for the blocks that follow"
@@ -43,11 +43,16 @@ function-signoff:
 ci:
 	.ci/checks.sh
 
-# every stage to GDS, the whole sign-off run, then the project's own checks of the layout
+# every stage to GDS, the whole sign-off run, then the project's own checks of the layout;
+# then the same for the release 1.1 ECO on that layout
 signoff:
-	$(MAKE) gds power-sources picture-final views defaults
-	signoff run signoff/bsu.toml
-	$(MAKE) -k figures compare-paths check-views scan-check x-check
+	$(MAKE) gds power-sources picture-final views defaults eco-synth eco-gds eco-picture
+	status=0; \
+	signoff run signoff/bsu.toml || status=1; \
+	$(MAKE) -k figures compare-paths check-views scan-check x-check || status=1; \
+	signoff run signoff/bsu_band_eco.toml || status=1; \
+	$(MAKE) -k eco-figures eco-scan-check eco-x-check || status=1; \
+	exit $$status
 
 include flow/views.mk
 include flow/eco.mk

@@ -40,6 +40,10 @@ step function_signoff signoff run signoff/bsu.toml --only lock,design,bench,cove
 # testbench in both simulators
 step bench make bench
 
+# release 1.1: lock, design and bench of the patched copy
+step eco_sources make eco-sources eco-design
+step eco_signoff signoff run signoff/bsu_band_eco.toml --only lock,design,bench --out build/ci/eco
+
 # trial flow to global placement, its checks, equivalence and early sign-off
 step flow make flow-ci
 step defaults make defaults test-defaults

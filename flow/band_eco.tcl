@@ -101,7 +101,10 @@ proc connect {inst pins} {
 }
 
 # Clock, reset and tie nets take at most the fanout limit. A new sink goes
-# to the nearest candidate net whose driver has room.
+# to the nearest candidate net whose driver has room. A clock sink takes
+# only a leaf whose buffer is within reach, so that its arrival stays that
+# of the leaves around it.
+set clock_reach [expr {60 * $dbu}]
 proc nearest_net {candidates location {domain ""}} {
   if {[dict exists $::branches $domain]} { lappend candidates {*}[dict get $::branches $domain] }
   set best NULL
@@ -111,6 +114,7 @@ proc nearest_net {candidates location {domain ""}} {
     set source [driver $net]
     if {$source eq "NULL"} continue
     set gap [distance [center $source] $location]
+    if {![string match reset* $domain] && $domain ne "" && $gap > $::clock_reach} continue
     if {$best eq "NULL" || $gap < $best_distance} {
       set best $net
       set best_distance $gap
@@ -132,7 +136,7 @@ proc branch_net {candidates location domain} {
       if {$source eq "NULL" || ![regexp {^sg13g2_buf_} [[$source getMaster] getName]]} break
       set net [pin_net $source A]
       if {[sinks $net] < $::fanout_limit} {
-        lappend parents [list [distance [center $source] $location] $source $net]
+        lappend parents [list [expr {[distance [center $source] $location] + $level * 200 * $::dbu}] $source $net]
         break
       }
     }
@@ -675,7 +679,7 @@ proc snapshot {} {
   }
 }
 set changed_nets {}
-proc reroute {report} {
+proc reroute {report {record 0}} {
   foreach net [$::block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
@@ -690,11 +694,18 @@ proc reroute {report} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   global_route -end_incremental
+  if {$record} {
+    estimate_parasitics -global_routing -spef_file $::build/route_global.spef
+    report_stage route_repaired
+    write_db $::build/route_global.odb
+  }
   detailed_route -output_drc $report -verbose 1
 }
 set pass_cells $cells_before
 set pass_nets $nets_before
-reroute $build/reports/eco_drc.rpt
+# The global-route estimate of this pass is kept for the correlation
+# figures, as the release keeps that of its last repair.
+reroute $build/reports/eco_drc.rpt 1
 
 # hold on the routed wires
 # The new sinks shift some clock leaves, and paths of the release that
@@ -763,7 +774,7 @@ set record [open $build/scan_chains.txt w]
 set index 0
 foreach chain [trace_chains] {
   set clock [expr {$index < 7 ? "clk" : "hclk"}]
-  puts $record "chain $index $clock [llength $chain] [lmap name $chain { list $name }]"
+  puts $record "chain $index $clock [llength $chain] $chain"
   puts "eco: chain $index has [llength $chain] flops"
   incr index
 }

@@ -4,7 +4,7 @@ ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
 
-.PHONY: eco-sources eco-synth band-eco eco-finish eco-gds
+.PHONY: eco-sources eco-synth eco-design band-eco eco-finish eco-gds
 
 eco-sources: $(ECO_SRC)/applied
 eco-synth: $(ECO_BUILD)/synth/bsu_synth.v
@@ -59,3 +59,49 @@ $(ECO_BUILD)/final/bsu_final.gds: $(call stamp,eco_gds)
 	$(PYTHON_EXE) flow/gds.py --def $(ECO_BUILD)/final/bsu_final.def --tech $(KLAYOUT_TECH) \
 		--lef $(LAYOUT_LEFS) --gds $(KIT_GDS) --out $@ > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
 eco-gds: $(ECO_BUILD)/final/bsu_final.gds $(ECO_BUILD)/design.json
+eco-design: $(ECO_BUILD)/design.json
+
+# hand-off views of the ECO; the abstract must equal the release's
+ECO_VIEW_FILES := $(call view_files,$(ECO_BUILD))
+$(ECO_VIEW_FILES) &: $(ECO_FINAL) $(ECO_BUILD)/final/bsu_final.gds flow/views.tcl flow/lef_abstract.py $(CONSTRAINTS)
+	$(call build_views,$(ECO_BUILD))
+views: $(ECO_VIEW_FILES)
+
+.PHONY: eco-check-views eco-figures eco-scan-check eco-x-check
+check-views: eco-check-views
+eco-check-views: $(ECO_VIEW_FILES) $(VIEW_FILES)
+	$(call check_views,$(ECO_BUILD)/views,$(ECO_BUILD)/views_run/check)
+	cmp $(VIEWS_DIR)/bsu.lef $(ECO_BUILD)/views/bsu.lef
+	@echo "the ECO's abstract equals the release's"
+
+# the project's own figures on the ECO layout
+eco_measure = BUILD_DIR=$(ECO_BUILD) $(call measure,$(1),$(2),$(3))
+ECO_SIGNOFF_SPEF := build/signoff/bsu-band_eco/parasitics/typ_1p20V_25C.spef
+ECO_EXTRACTED_SPEF = $(firstword $(wildcard $(ECO_SIGNOFF_SPEF)) $(ECO_BUILD)/final/bsu_final.spef)
+eco-figures: $(ECO_FINAL)
+	$(call eco_measure,flow/measure_clock.tcl,$(ECO_BUILD)/measure_clock.log,clock tree\|^clock skew)
+	$(call eco_measure,flow/measure_hold.tcl,$(ECO_BUILD)/measure_hold.log,hold cells)
+	$(PYTHON_EXE) flow/measure_wns.py --global-route $(ECO_BUILD)/reports/route_repaired.txt \
+		$(if $(wildcard build/signoff/bsu-band_eco/report.json),--signoff build/signoff/bsu-band_eco/report.json,--extracted $(ECO_BUILD)/reports/final.txt)
+	$(PYTHON_EXE) flow/measure_rc.py --estimate $(ECO_BUILD)/route_global_slow.spef \
+		--extracted $(ECO_EXTRACTED_SPEF) --def $(ECO_BUILD)/final/bsu_final.def
+
+# scan shift through every chain of the ECO netlist, and the four-state
+# check of the patched RTL
+eco-scan-check: $(ECO_FINAL)
+	SIMULATE="$(CHECK_SIMULATE)" tests/scan/run.sh $(ECO_BUILD)/final/bsu_final.v $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/dft/scan
+eco-x-check: $(ECO_SRC)/applied
+	SIMULATE="$(CHECK_SIMULATE)" tests/xcheck/run.sh rtl $(ECO_SRC)/rtl $(ECO_BUILD)/dft/xcheck
+
+# the ECO layout, and the lanes' changed area with the new cells marked
+ECO_CHANGED_AREA := 1000 100 1600 760
+ECO_NEW_CELLS := eco_* *_odd* *mult_a_scale* *mult_b_scale* *tag?2??0?*
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/final/bsu_final.def
+	PICTURE_DEF=$< PICTURE_PREFIX=$(realpath $(ECO_BUILD))/final/bsu_final QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -gui -exit flow/picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
+		|| { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
+	PICTURE_DEF=$< PICTURE_PREFIX=$(realpath $(ECO_BUILD))/final/changed_area PICTURE_AREA="$(ECO_CHANGED_AREA)" \
+		PICTURE_HIGHLIGHT="$(ECO_NEW_CELLS)" PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -gui -exit flow/picture.tcl > $(ECO_BUILD)/picture_changed.log 2>&1 \
+		|| { tail -20 $(ECO_BUILD)/picture_changed.log; exit 1; }

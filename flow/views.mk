@@ -6,9 +6,10 @@ VIEWS_DIR := $(BUILD_DIR)/views
 VIEWS_SCRATCH := $(BUILD_DIR)/views_run
 VIEW_SOURCES := $(FINAL) $(BUILD_DIR)/final/bsu_final.gds
 VIEW_SPEF := slow:bsu_final_slow.spef typ:bsu_final.spef fast:bsu_final_fast.spef
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/,bsu.lef bsu.gds bsu.v bsu_pg.v bsu_common.sdc \
+view_files = $(addprefix $(1)/views/,bsu.lef bsu.gds bsu.v bsu_pg.v bsu_common.sdc \
 	$(foreach corner,$(VIEW_CORNERS),bsu_$(corner).lib bsu_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),bsu_$(mode).sdc bsu_$(mode)_resolved.sdc))
+VIEW_FILES := $(call view_files,$(BUILD_DIR))
 TECH_LEF := $(call view,lef,sg13g2_tech.lef)
 MACRO_LEFS := $(foreach macro,$(MACROS),$(call view,lef,$(macro).lef))
 COVERED_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
@@ -20,24 +21,27 @@ views: $(VIEW_FILES)
 
 # Each timing view is written in a session of its own, so that no corner
 # takes another's arcs.
-$(VIEW_FILES) &: $(VIEW_SOURCES) flow/views.tcl flow/lef_abstract.py $(CONSTRAINTS)
-	rm -rf $(VIEWS_DIR) $(VIEWS_SCRATCH)
-	mkdir -p $(VIEWS_DIR) $(VIEWS_SCRATCH)
+# $(call build_views,BUILD) writes BUILD/views from the layout in BUILD/final.
+build_views = rm -rf $(1)/views $(1)/views_run && \
+	mkdir -p $(1)/views $(1)/views_run && \
 	for corner in $(VIEW_CORNERS); do \
-		VIEWS_DIR=$(VIEWS_DIR) VIEWS_SCRATCH=$(VIEWS_SCRATCH) VIEW_CORNER=$$corner \
-		$(call backend_layout,flow/views.tcl,$(VIEWS_SCRATCH)/views_$$corner.log) || exit 1; done
+		BUILD_DIR=$(1) VIEWS_DIR=$(1)/views VIEWS_SCRATCH=$(1)/views_run VIEW_CORNER=$$corner \
+		$(call backend_layout,flow/views.tcl,$(1)/views_run/views_$$corner.log) || exit 1; done && \
 	for mode in $(VIEW_MODES); do \
-		VIEWS_DIR=$(VIEWS_DIR) VIEWS_SCRATCH=$(VIEWS_SCRATCH) VIEW_MODE=$$mode \
-		$(call backend_layout,flow/views.tcl,$(VIEWS_SCRATCH)/views_$$mode.log) || exit 1; done
-	$(PYTHON_EXE) flow/lef_abstract.py --lef $(VIEWS_SCRATCH)/bsu_written.lef --tech $(TECH_LEF) \
-		--keepout $$(cat $(VIEWS_SCRATCH)/keepout.txt) --cover $(COVERED_LAYERS) --chip $(CHIP_LAYERS) \
-		--out $(VIEWS_DIR)/bsu.lef
-	cp $(BUILD_DIR)/final/bsu_final.v $(VIEWS_DIR)/bsu.v
-	cp $(BUILD_DIR)/final/bsu_final_pg.v $(VIEWS_DIR)/bsu_pg.v
-	cp $(BUILD_DIR)/final/bsu_final.gds $(VIEWS_DIR)/bsu.gds
-	$(foreach pair,$(VIEW_SPEF),cp $(BUILD_DIR)/final/$(word 2,$(subst :, ,$(pair))) $(VIEWS_DIR)/bsu_$(word 1,$(subst :, ,$(pair))).spef;)
-	cp constraints/bsu_common.sdc $(foreach mode,$(VIEW_MODES),constraints/bsu_$(mode).sdc) $(VIEWS_DIR)/
-	ls -l $(VIEWS_DIR)
+		BUILD_DIR=$(1) VIEWS_DIR=$(1)/views VIEWS_SCRATCH=$(1)/views_run VIEW_MODE=$$mode \
+		$(call backend_layout,flow/views.tcl,$(1)/views_run/views_$$mode.log) || exit 1; done && \
+	$(PYTHON_EXE) flow/lef_abstract.py --lef $(1)/views_run/bsu_written.lef --tech $(TECH_LEF) \
+		--keepout $$(cat $(1)/views_run/keepout.txt) --cover $(COVERED_LAYERS) --chip $(CHIP_LAYERS) \
+		--out $(1)/views/bsu.lef && \
+	cp $(1)/final/bsu_final.v $(1)/views/bsu.v && \
+	cp $(1)/final/bsu_final_pg.v $(1)/views/bsu_pg.v && \
+	cp $(1)/final/bsu_final.gds $(1)/views/bsu.gds && \
+	$(foreach pair,$(VIEW_SPEF),cp $(1)/final/$(word 2,$(subst :, ,$(pair))) $(1)/views/bsu_$(word 1,$(subst :, ,$(pair))).spef &&) \
+	cp constraints/bsu_common.sdc $(foreach mode,$(VIEW_MODES),constraints/bsu_$(mode).sdc) $(1)/views/ && \
+	ls -l $(1)/views
+
+$(VIEW_FILES) &: $(VIEW_SOURCES) flow/views.tcl flow/lef_abstract.py $(CONSTRAINTS)
+	$(call build_views,$(BUILD_DIR))
 
 # read-back of a views folder
 # $(call check_views,VIEWS,SCRATCH) reads every view back and fails on the
