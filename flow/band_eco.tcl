@@ -91,6 +91,7 @@ proc add_cell {master name location} {
   lappend ::new_cells $inst
   return $inst
 }
+set serial 0
 proc new_net {name} {
   set net [odb::dbNet_create $::block [odb_name $name]]
   if {$net eq "NULL"} { error "cannot create net $name" }
@@ -103,50 +104,74 @@ proc connect {inst pins} {
 # Clock, reset and tie nets take at most the fanout limit. A new sink goes
 # to the nearest candidate net whose driver has room. A clock sink takes
 # only a leaf whose buffer is within reach, so that its arrival stays that
-# of the leaves around it.
-set clock_reach [expr {60 * $dbu}]
-proc nearest_net {candidates location {domain ""}} {
-  if {[dict exists $::branches $domain]} { lappend candidates {*}[dict get $::branches $domain] }
+# of the leaves around it, and a leaf of the release takes it only while it
+# drives six sinks or fewer, so that its slew stays within the clock limit.
+# A new leaf takes six.
+set clock_reach [expr {40 * $dbu}]
+set release_leaf_limit 7
+set branch_limit 6
+proc nearest_net {candidates location {domain ""} {reach ""}} {
+  if {$reach eq ""} { set reach $::clock_reach }
+  set clock [expr {$domain ne "" && ![string match reset* $domain]}]
+  set added {}
+  if {[dict exists $::branches $domain]} { set added [dict get $::branches $domain] }
   set best NULL
   set best_distance 0
-  foreach net $candidates {
-    if {[sinks $net] >= $::fanout_limit} continue
+  foreach net [concat $candidates $added] {
+    set limit [expr {$clock ? ($net in $added ? $::branch_limit : $::release_leaf_limit) : $::fanout_limit}]
+    if {[sinks $net] >= $limit} continue
     set source [driver $net]
     if {$source eq "NULL"} continue
     set gap [distance [center $source] $location]
-    if {![string match reset* $domain] && $domain ne "" && $gap > $::clock_reach} continue
+    if {$clock && $gap > $reach} continue
     if {$best eq "NULL" || $gap < $best_distance} {
       set best $net
       set best_distance $gap
     }
   }
   if {$best eq "NULL" && $domain ne ""} { set best [branch_net $candidates $location $domain] }
+  if {$best eq "NULL" && $clock && $reach < 1e9} {
+    # a far leaf with room of the fanout limit, as the last resort
+    foreach net [concat $candidates $added] {
+      if {[sinks $net] >= $::fanout_limit || [driver $net] eq "NULL"} continue
+      set gap [distance [center [driver $net]] $location]
+      if {$best eq "NULL" || $gap < $best_distance} {
+        set best $net
+        set best_distance $gap
+      }
+    }
+  }
   if {$best eq "NULL"} { error "no candidate net with room near $location" }
   return $best
 }
 
-# Where every leaf of a tree is full, a copy of the nearest buffer of the
-# tree whose input net has room gives a new leaf.
+# Where no leaf within reach has room, a copy of the nearest leaf buffer
+# on the same parent net gives a new leaf with the arrival of its siblings.
+# The reset tree, which has no skew to keep, may branch further up.
 set branches {}
 proc branch_net {candidates location domain} {
+  set levels [expr {[string match reset* $domain] ? 4 : 1}]
   set parents {}
   foreach net $candidates {
-    for {set level 0} {$level < 4} {incr level} {
+    for {set level 0} {$level < $levels} {incr level} {
       set source [driver $net]
       if {$source eq "NULL" || ![regexp {^sg13g2_buf_} [[$source getMaster] getName]]} break
       set net [pin_net $source A]
       if {[sinks $net] < $::fanout_limit} {
-        lappend parents [list [expr {[distance [center $source] $location] + $level * 200 * $::dbu}] $source $net]
+        lappend parents [list [distance [center $source] $location] $source $net]
         break
       }
     }
   }
   if {![llength $parents]} { return NULL }
   lassign [lindex [lsort -integer -index 0 $parents] 0] gap source parent
-  set index [llength [$::block getNets]]
+  set index [incr ::serial]
   set buffer [add_cell [[$source getMaster] getName] "eco_branch_$index" $location]
   set net [new_net "eco_branch_net_$index"]
+  set held_net [$parent isDoNotTouch]
+  $parent setDoNotTouch 0
   connect $buffer [list A $parent X $net]
+  $parent setDoNotTouch $held_net
   dict lappend ::branches $domain $net
   return $net
 }
@@ -183,7 +208,7 @@ proc tie_net {lane location} {
     set net [dict get $tie_groups $lane]
     if {[sinks $net] < $::fanout_limit} { return $net }
   }
-  set index [llength [$::block getNets]]
+  set index [incr ::serial]
   set tie [add_cell $::tie_high "eco_tie_$index" $location]
   set net [new_net "eco_tie_net_$index"]
   [$tie findITerm L_HI] connect $net
@@ -191,11 +216,14 @@ proc tie_net {lane location} {
   return $net
 }
 
-# scan flop with its clock, reset and scan enable
+# scan flop with its reset and scan enable
+# The clock is connected once the flop has its place.
+set clock_pending {}
 proc add_flop {name output clocks domain reset enable location} {
   set flop [add_cell sg13g2_sdfrbpq_1 "$name" $location]
   set net [new_net $output]
-  connect $flop [list Q $net CLK [nearest_net $clocks $location $domain] RESET_B $reset SCE $enable]
+  connect $flop [list Q $net RESET_B $reset SCE $enable]
+  lappend ::clock_pending [list $flop $clocks $domain]
   return $flop
 }
 
@@ -309,8 +337,9 @@ proc unstitch {flop} {
     lassign $cut iterm inverted
     set source $previous
     if {$inverted} {
-      set inverter [add_cell sg13g2_inv_1 "eco_scan_inverter_[llength [$::block getNets]]" [center [$iterm getInst]]]
-      set source [new_net "eco_scan_net_[llength [$::block getNets]]"]
+      set index [incr ::serial]
+      set inverter [add_cell sg13g2_inv_1 "eco_scan_inverter_$index" [center [$iterm getInst]]]
+      set source [new_net "eco_scan_net_$index"]
       connect $inverter [list A $previous Y $source]
     }
     lappend old [relink $iterm $source]
@@ -621,6 +650,17 @@ proc legalize_new {} {
   }
 }
 set legal {}
+legalize_new
+
+# clocks of the placed new flops, then the new leaves' places
+foreach item $clock_pending {
+  lassign $item flop clocks domain
+  set net [nearest_net $clocks [center $flop] $domain]
+  set held_net [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$flop findITerm CLK] connect $net
+  $net setDoNotTouch $held_net
+}
 legalize_new
 
 # buffering of the new nets

@@ -71,7 +71,8 @@ views: $(ECO_VIEW_FILES)
 check-views: eco-check-views
 eco-check-views: $(ECO_VIEW_FILES) $(VIEW_FILES)
 	$(call check_views,$(ECO_BUILD)/views,$(ECO_BUILD)/views_run/check)
-	cmp $(VIEWS_DIR)/bsu.lef $(ECO_BUILD)/views/bsu.lef
+	# the first line names the folder that the abstract was written from
+	cmp <(tail -n +2 $(VIEWS_DIR)/bsu.lef) <(tail -n +2 $(ECO_BUILD)/views/bsu.lef)
 	@echo "the ECO's abstract equals the release's"
 
 # the project's own figures on the ECO layout
@@ -95,7 +96,7 @@ eco-x-check: $(ECO_SRC)/applied
 
 # the ECO layout, and the lanes' changed area with the new cells marked
 ECO_CHANGED_AREA := 1000 100 1600 760
-ECO_NEW_CELLS := eco_* *_odd* *mult_a_scale* *mult_b_scale* *tag?2??0?*
+ECO_NEW_CELLS := eco_* *region_*_odd* *mult_a_scale* *mult_b_scale* *tag?2??0?*
 .PHONY: eco-picture
 eco-picture: $(ECO_BUILD)/final/bsu_final.def
 	PICTURE_DEF=$< PICTURE_PREFIX=$(realpath $(ECO_BUILD))/final/bsu_final QT_QPA_PLATFORM=offscreen \
@@ -105,3 +106,9 @@ eco-picture: $(ECO_BUILD)/final/bsu_final.def
 		PICTURE_HIGHLIGHT="$(ECO_NEW_CELLS)" PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -gui -exit flow/picture.tcl > $(ECO_BUILD)/picture_changed.log 2>&1 \
 		|| { tail -20 $(ECO_BUILD)/picture_changed.log; exit 1; }
+
+# worst paths from, to and through the new cells
+.PHONY: eco-paths
+eco-paths: $(ECO_FINAL)
+	BUILD_DIR=$(ECO_BUILD) PATHS_SPEF=$(realpath $(ECO_BUILD))/final/bsu_final_%s.spef \
+		$(call measure,flow/eco_paths.tcl,$(ECO_BUILD)/eco_paths.log,eco paths)
