@@ -27,6 +27,7 @@ help:
 # model and unit benches
 model-test:
 	python3 model/test_filter.py
+	python3 model/test_lanes.py
 
 unit-tests:
 	tests/engine/run.sh

@@ -406,6 +406,195 @@ The simulator's command is the one in ``tools/tools.mk``. The script gives it th
 The simulator can also start the design from random register values instead of unknown ones, which
 tests the power-on reset from an arbitrary state a second way. The runs need no change for it.
 
+Release 1.1 bench
+-----------------
+
+Release 1.1 takes ``SCALE_TX``, ``SCALE_RX`` and ``CTRL.BEAM_BAND`` once for each frame, at its start
+(Band settings at frame start). The released bench checks the release 1.0 rule, so the bench for
+release 1.1 is kept as ``eco/tb.patch`` against ``tb/`` and ``design.json``, which stay locked. The patch
+replaces the band settings check of the scoreboard, changes what the ``cases`` run expects of its three
+writes at word 60, and adds the run ``+test=band_change +seed=1`` with its schedule
+``tb/data/band_change.hex``. The reference model gives both rules in ``model/lanes.py``, which
+``model/test_lanes.py`` checks. The bench is built from a copy of the repository, which needs ``model/`` for
+the check of the engine schedules::
+
+   mkdir SCRATCH && cp -r rtl tb constraints design.json model eco SCRATCH/
+   cd SCRATCH && patch -p1 < eco/tb.patch && patch -p1 < eco/rtl.patch
+   BENCH_BUILD=SCRATCH/build SIMULATE="poppy sim" tb/run_bench.sh
+
+Band settings check
+~~~~~~~~~~~~~~~~~~~
+
+Every write to one of the three registers that changes the host's view of them gives a new version of the
+band settings, recorded with the cycle in which the host issued the write and the cycle in which it saw
+the OKAY. A core reset gives a version with the reset values. Each frame must explain all of its words
+with one version, and the versions that it may use follow from its start cycle s, which the ports show
+only through the first word.
+
+With ``wt_ready`` high, the first word is transferred 14 cycles after s (13 after the token register).
+A stall can only delay it, and a stall reaches the sequencer and the lanes through two registers. The
+bench therefore takes s as at most 14 cycles before the first word, and as exactly 14 cycles before it
+when ``wt_ready`` has been high in the 16 cycles before the first word. A frame may use a version
+whose write was issued before that latest start, and must use at least the newest version whose OKAY
+came by the exact start, when that start is known. It may not go back to an older version than the frame
+before it. Between these bounds the frame may use any version, but only one.
+
+For a frame whose start is known, the window therefore covers exactly the writes in flight at its start,
+from the issue to the OKAY. In the runs a write lands 8 to 11 cycles after it is issued and is answered 13
+cycles after it lands, so the window is about 23 cycles wide and the landing cycle lies inside it. A
+frame that starts in a stall is bounded only by the issue of the write and by the frame before.
+
+A word that no allowed version explains is reported with the version that does explain it:
+
+* a later write (``uses the band settings of a write issued at cycle ..., after the frame started``),
+* an older version than the frame must use (``uses band settings older than those answered at ...``),
+* another allowed version than the frame's earlier words (``uses other band settings than the words
+  before it``).
+
+A word that no version explains fails as a word mismatch, with a note when it has the trim half of one
+version and the scale of the next. The words of an aborted frame that leave after the abort belong to that
+frame, and the word with ``wt_first`` starts the next one, so both abort rules follow from the same check.
+
+In ``cases``, each of the three writes at word 60 must leave the frame in flight on its own settings and
+be used by the next frame. Two bounds that the scoreboard cannot see are checked by the runs themselves.
+A write answered while the frame in flight still has more than 16 words to send (the lanes and the output
+register hold no more) is used by the next frame, whatever the stalls. A write answered before the commit
+of a measurement solution is used by the frame that the solution starts.
+
+The ``band_change`` run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The run loads the probe elements, two random elements and elements 1 to 8, 40 to 60 and 248 to 255 of
+every lane, so that the words around each frame start and around each abort show every change. Each
+write flips the band of beam 0 or of beam 1 or writes a new ``SCALE_TX`` or ``SCALE_RX``, in turn. The
+engine schedule has one increment and 14 monopulse samples, 1,000 cycles apart and 1,400 cycles for the
+last two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Part
+     - Stimulus
+     - Checked by the run
+   * - measurement aborts, 12 trials
+     - A ``FRAME_REQ`` starts a frame about 110 words before the commit of a measurement solution, which
+       aborts it. The band write is issued 70, 40 and then 11 down to 2 cycles before the commit. The
+       trials cycle through ``wt_ready`` high, 20 cycles low from 4 cycles before the commit, 2 to 24
+       cycles low from 4 before to 2 after the commit, and ready at random (50%) from the request to 80
+       cycles after the commit.
+     - one frame ends without ``wt_last``, and a write answered before the commit is used by the
+       corrected frame
+   * - frame that follows a frame, 2 trials
+     - A frame ends a few cycles before the commit, a pending request starts the next one, and the
+       solution aborts it at once. The corrected frame has the first frame's parity and starts while
+       that frame's last words are past the element stage. ``wt_ready`` toggles from the cycle before the
+       commit for 31 cycles, so that the cycle after each start is stalled. Both scales are first set to
+       -32768, and the trials move ``SCALE_TX`` and then ``SCALE_RX`` to 32767 inside the first frame.
+     - one frame ends without ``wt_last``, and the corrected frame uses the write
+   * - writes inside frames, 8
+     - One write at word 60 to 99 of each frame, with ``REGEN`` at 300, with ``wt_ready`` high for four
+       writes and then at random (50%), toggling, in long stalls and mixed.
+     - the frame in flight keeps its settings, and the next frame uses the write
+   * - frame start sweep, 24 trials
+     - With ``REGEN`` at 513 the write is issued 27 down to 21 cycles before the next frame's first word,
+       three frames for each offset. The frames are one cycle longer than the pattern of ``hclk`` edges,
+       which moves the write's landing cycle by one relative to the start from frame to frame. Three more
+       trials stall for 1 to 20 cycles near the start.
+     - the counts of next frames with the old and the new settings are printed
+   * - memory test abort
+     - A write at word 45 to 60, then a memory test start with ``wt_ready`` low for about 20 cycles from
+       two cycles later, a second write while the test runs, and a reload of elements 1 to 8.
+     - the frame in flight ends without ``wt_last``, and the first frame after ``FRAME_EN`` uses the second
+       write
+
+The run takes about 68,000 cycles and 3.4 s in Verilator. A copy of the bench that also printed the start
+cycle and the landing cycle from inside the design, used only to plan the stimulus, showed on seed 1 that
+the sweep lands writes from 4 cycles before to 4 cycles after the start, in the start cycle twice and
+in the cycle after it four times, and that the abort trials land writes in the start cycle three times
+and after it three times.
+
+Results
+~~~~~~~
+
+The runs below were made with ``eco/rtl.patch`` as added by commit 37d2768. Both simulators give the
+same result in every run. On the release 1.0 RTL the runs stop at the first failing word in Verilator,
+while the simulator reports every one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 40
+
+   * - Bench and RTL
+     - Verilator
+     - Simulator
+     - Failing runs
+   * - released bench, release 1.0
+     - 11 of 11
+     - 11 of 11
+     -
+   * - patched bench, release 1.0
+     - 10 of 12
+     - 10 of 12
+     - ``band_change`` (47 errors), ``cases`` (6 errors)
+   * - patched bench, release 1.1
+     - 12 of 12
+     - 12 of 12
+     -
+
+The first errors on the release 1.0 RTL:
+
+.. code-block:: none
+
+   band_change: cycle 14512: frame 2 word 80 uses the band settings of a write issued at cycle 14462,
+       after the frame started, with its first word at cycle 14432: BEAM_BAND 11 SCALE_TX -32768
+       SCALE_RX 25056, the frame's own BEAM_BAND 10 SCALE_TX -32768 SCALE_RX 25056
+   cases: cycle 35218: frame 33 word 78 uses the band settings of a write issued at cycle 35200, after
+       the frame started, with its first word at cycle 35140: BEAM_BAND 10 SCALE_TX -28796 SCALE_RX
+       -32768, the frame's own BEAM_BAND 10 SCALE_TX -32768 SCALE_RX -32768
+   cases: cycle 36352: SCALE_TX took effect inside frame 33, which was in flight at the write
+
+On release 1.1, ``band_change`` also passes with seeds 2 to 5 and ``cases`` with seed 2. The Verilator
+runs took 31.6 s together against the budget of 40 s, with ``band_change`` at 3.4 s, where the released
+bench took 25.2 s on the same machine. About 3 s of the difference comes from the other runs, in part
+because every call site of a host access adds a trigger that Verilator evaluates in every time step,
+and the patch takes these from 264 to 288.
+
+Three altered copies of the release 1.1 RTL were run with ``band_change`` on seeds 1 to 3 and with
+``cases``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Result
+   * - one bank, reloaded at every frame start
+     - ``band_change`` fails on every seed (the aborted frame's late words take the new settings),
+       ``cases`` passes
+   * - scale selected at the phase stage from the word's bank instead of carried
+     - ``band_change`` fails when the toggling stall holds the first frame's last words during the reload
+       of their bank, on seeds 1 and 3 and not on seed 2
+   * - both banks loaded in cycle s + 2
+     - every run passes
+
+Limits
+~~~~~~
+
+* The landing cycle of a write is known only to within the window above, so a frame that starts while a
+  write is in flight may use either version. The bench cannot tell a bank that loads a cycle early or
+  late from the right one, as the third altered copy shows.
+* A frame that starts during a stall has no lower bound from its first word. The run's own checks
+  cover the writes answered well inside a frame or before a commit.
+* A frame aborted after its first word has no second word, so that word is not compared, as in
+  release 1.0.
+* A ``CTRL`` write that clears ``FRAME_EN`` and changes the band, with the one frame that may still start
+  in its landing cycle, and a write that lands in the cycle in which a memory test clears ``FRAME_EN``,
+  are not driven.
+* A band write lost in a fabric reset may still land. The bench allows frames to use it and never
+  requires them to, but no run drives it, and the host's view of the registers is not read back after
+  it.
+
 Mutants
 -------
 
