@@ -7,6 +7,9 @@ budgets across boundaries and corners, clock and power plans, and the design's o
 that could be shown with a failing case is listed below with its fix and the test or run that covers
 it. Findings R1 to R12 come from the first review of the plan, S1 to S5 from a second reading of
 the plan and the requirements, and P1 from the first global route, which changed the floorplan.
+Findings E1 to E9 come from the review of the release 1.1 change (Band settings at frame start)
+against the requirements, made before the ECO was written by a reviewer who had no part in the
+change, and E10 from the design of its structure.
 
 .. list-table::
    :header-rows: 1
@@ -189,3 +192,78 @@ the plan and the requirements, and P1 from the first global route, which changed
      - The README and the integration notes state that fill and density are checked at chip level
        after fill and were not checked on the block.
      - none on the block; the chip's DRC after fill
+   * - E1
+     - After a split abort the new frame starts only once no word of its parity is at the element
+       stage or before it, up to four advances after the abort, not one. A write that lands two cycles
+       after the abort was then used by the new frame, where the draft rule gave it to the next one.
+     - serious
+     - Cycle s is the cycle in which the frame actually starts, whatever delayed it, and the Aborted
+       frames section gives the condition and its bound.
+     - bench run band_change (band writes across measurement aborts, every word checked against the
+       settings of its own frame)
+   * - E2
+     - Cycle s and the landing cycle of a write are inside the block, so a testbench at the pins could
+       not check the rule as drafted.
+     - minor
+     - The specification gives the offset from s to ``wt_first`` and the rule as checked at the ports:
+       a frame that starts after the OKAY uses the new settings, one whose first word left before the
+       write was issued the old ones, and every frame one set.
+     - bench run band_change and the band check of the patched bench in every run
+   * - E3
+     - A ``CTRL`` write that sets ``FRAME_EN`` and a new band lands in the cycle in which a memory test
+       clears ``FRAME_EN``: the band changes, ``FRAME_EN`` stays clear, and the write is answered OKAY.
+       A write that clears ``FRAME_EN`` can still be followed by one frame in its landing cycle.
+     - minor
+     - The specification gives the cycle rule for ``FRAME_EN`` and ``BEAM_BAND`` and the outcome of the
+       collision with the memory test.
+     - none; the collision is not driven by any bench run
+   * - E4
+     - A band write that is in the request FIFO when the fabric reset comes may still land, with no
+       answer to the host, which the draft contradicted.
+     - minor
+     - The specification says that the write lands or is dropped and that the host reads the settings
+       back after the reset.
+     - none; the fabric reset run does not write band settings
+   * - E5
+     - The placement argument used the starting utilization (53%). The routed layout fills 59.5% of the
+       core, and the bands of lanes 0 to 2 hold 68 and 69.5% of their sites.
+     - minor
+     - The specification gives the routed figures and where the new cells go. The ECO places each new
+       cell in the nearest fill within 40 rows, and the 65% region limit of the placement is not applied
+       to it.
+     - ECO layout run (run record Release 1.1): placement, routing, DRC and frozen placement in the
+       sign-off run
+   * - E6
+     - The estimate's area was net of the removed cells, and it left out the tie cells of the new
+       flip-flops, which the kit's scan flops need, and the scan-enable buffers.
+     - minor
+     - The estimate counts ties and buffers: 745 cells added, about 26,000 um2.
+     - goal cells_added (at most twice the estimate) in the ECO's sign-off configuration
+   * - E7
+     - A frame requested by a ``FRAME_REQ`` write after the band write uses the new settings only while
+       ``FRAME_EN`` is set and no memory test runs.
+     - nit
+     - The specification states the condition.
+     - none new; dropping of requests while ``FRAME_EN`` is clear is a release 1.0 rule
+   * - E8
+     - A bank on the lane's gated pipeline clock would miss its one-cycle load while the pipeline is
+       stalled, and the frame would run on stale settings.
+     - serious
+     - The banks are clocked by the free-running ``clk``, and only the carried scale and parity by the
+       pipeline clock. The specification gives the reason.
+     - bench run band_change (stalls around frame starts); the ECO's clock assignment by domain
+   * - E9
+     - The new band-bit path at the element stage and the hold at the new flip-flops were not timed at
+       review.
+     - minor
+     - Timed on the ECO layout.
+     - sign-off slack of the ECO layout and the worst paths from, to and through the new cells (run
+       record Release 1.1)
+   * - E10
+     - A bank may be loaded again while words of its parity are one or two stages past the element
+       stage and held by a stall (a frame ends, the next starts and is aborted at once). A scale read
+       from the bank at the phase stage would then come from the wrong frame.
+     - serious
+     - Band and scale are both selected at the element stage, and the scale is carried with the word
+       (32 flip-flops a lane).
+     - bench run band_change (aborts under stalls)

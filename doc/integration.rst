@@ -339,6 +339,48 @@ that has lost the pin ``wt_last``. On the views of run r1 it gave these results.
 The flat setup of +0.686 ns differs from sign-off's +0.735 ns (run r1), which comes from sign-off's
 own extraction.
 
+Release 1.1
+-----------
+
+Release 1.1 takes the band settings once per frame, at its start (Band settings at frame start). It
+is built as a functional ECO on the routed layout of release 1.0, so the outline, the pins, their
+order and every placed cell of release 1.0 stay where they are, and the new cells sit in fill sites
+near their loads. ``make views`` builds the views of both releases, the ECO's in ``build/eco/views``,
+and ``make check-views`` reads both back and compares the ECO's abstract with release 1.0's line by
+line after the header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.1 against release 1.0
+     - The chip
+   * - ``bsu.lef``
+     - identical, pins, obstructions and the keep-out included
+     - keeps it
+   * - pins, pin order, outline, power feed and straps
+     - unchanged (the frozen check of the ECO's sign-off, and the same supply network)
+     - keeps its floorplan, power connections and feed points
+   * - ``bsu.v``, ``bsu_pg.v``
+     - new netlist, 973 cells added and 157 removed (run e1)
+     - takes it again for LVS, chip timing and simulation
+   * - ``bsu_slow.spef``, ``bsu_typ.spef``, ``bsu_fast.spef``
+     - new, the rerouted nets changed
+     - takes them again for flat timing
+   * - ``bsu_slow.lib``, ``bsu_typ.lib``, ``bsu_fast.lib``
+     - new arcs and area, the same pins
+     - takes them again and times every port again
+   * - ``bsu.gds``
+     - new
+     - takes it again and runs DRC, LVS and fill again over the block
+   * - SDC
+     - unchanged
+     - keeps them
+
+The host sees one change: a write to ``SCALE_TX``, ``SCALE_RX`` or ``CTRL.BEAM_BAND`` while frames run
+takes effect at the next frame start instead of inside the frame in flight, so the host no longer
+clears ``FRAME_EN`` to retune. Register read-back, reset values and table loads are unchanged.
+
 What the chip must check
 ------------------------
 
