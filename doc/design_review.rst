@@ -251,7 +251,8 @@ change, and E10 from the design of its structure.
      - serious
      - The banks are clocked by the free-running ``clk``, and only the carried scale and parity by the
        pipeline clock. The specification gives the reason.
-     - bench run band_change (stalls around frame starts); the ECO's clock assignment by domain
+     - the ECO's clock assignment by domain; the bench was not shown to fail on a bank moved to the
+       pipeline clock, and it passes a bank that loads one cycle late (listed as a weakness)
    * - E9
      - The new band-bit path at the element stage and the hold at the new flip-flops were not timed at
        review.

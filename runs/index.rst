@@ -105,6 +105,14 @@ causes and fixes.
      - 0
      - 0
      - 1,487,483
+   * - e1 (Release 1.1: band ECO on the release 1.0 layout)
+     - ECO, routed, sign-off
+     - +0.734
+     - 0.00
+     - +0.094
+     - 0
+     - 0
+     - 1,513,863
 
 The first route stopped at global route, and its timing is the clock tree stage's, on estimates.
 The channel trial ran on a trial floorplan, which the committed floorplan then took over. The DRC

@@ -12,6 +12,40 @@ of four 24-bit weights per frame. It is one flat IHP SG13G2 block with eight SRA
 *Routed layout of release 1.0: four macro rows with logic bands between them, the west channel and the
 gap in each row, and the keep-out in the north-east corner.*
 
+## Release 1.1
+
+Release 1.1 takes `SCALE_TX`, `SCALE_RX` and `CTRL.BEAM_BAND` once per frame, when the frame starts,
+as it takes the pointing solution (Band settings at frame start). For the host this is the one
+change: a band write while frames run takes effect at the next frame start, so the host no longer
+clears `FRAME_EN` to retune a beam. Register read-back, reset values and table loads are as in release
+1.0. The change is a functional ECO on the routed layout of release 1.0: `eco/rtl.patch` and
+`eco/tb.patch` are applied by make to a copy in `build/eco/src`, and `flow/band_eco.tcl` edits the
+release's final database. Release 1.0 stays buildable from the locked `rtl/`, `tb/` and `constraints/`
+and the flow scripts, and `make` rebuilds its final DEF unchanged.
+
+Release 1.1 is the commit that records run e1 in `runs/signoff.csv` (run record Release 1.1). In run
+e1, `signoff run signoff/bsu_band_eco.toml --record` on the in-tree build gave the verdict in that
+record. `make signoff` from a clean checkout, which builds and signs off release 1.0 and then the ECO,
+was not run on this commit, so the release 1.1 statement rests on the in-tree run.
+
+| Figure | Release 1.0 (run r1) | Release 1.1 (run e1) |
+|---|---|---|
+| setup, func, slow, sign-off | +0.735 ns | +0.734 ns |
+| hold, every mode and corner, sign-off | +0.093 ns | +0.094 ns |
+| clk skew, slow (bound 0.35 ns) | 0.298 ns | 0.275 ns |
+| hold cells, none under 0.5 ns of setup slack | 1,116 | 1,124 |
+| cells added, removed, moved (frozen check) | | 973 (at most 1,490), 157, 0 |
+| nets rerouted | | 2,210 |
+| longest scan chain | 1,126 | 1,193 |
+| global-route WNS correlation (150 ps) | 5 ps | 230 ps (missed, `signoff/pending`) |
+| global-route RC correlation (90%) | 57.6% (missed) | 54.1% (missed) |
+
+The chip takes the netlist, parasitics, Liberty and GDS again; the abstract, pins, outline and power
+feed are unchanged (integration notes, section Release 1.1). The bench cannot see the landing cycle
+of a write and passes a bank that loads one cycle late, and the collision of a `CTRL` write with the
+memory test's clear of `FRAME_EN` and a band write lost in a fabric reset are not driven (design
+review rows E3, E4, E8).
+
 ## Release 1.0
 
 Release 1.0 is commit a6fb0f5. `make signoff` from a clean checkout of that commit (run r1, run record
@@ -94,7 +128,8 @@ The project needs the machine's synthesis, layout, simulation and equivalence to
 versions and the step each runs, only in `tools/`), the `signoff` command, which is the project's
 sign-off, Verilator, OpenROAD (pictures), KLayout, Python 3 with NumPy and the KLayout module, Tcl,
 and the IHP SG13G2 kit under `$PDK_ROOT` with the flow platform under `$FLOW_HOME`. Only `SIGNOFF
-PASS` from `signoff run signoff/bsu.toml` counts as signed off.
+PASS` from `signoff run signoff/bsu.toml` (release 1.0) and `signoff run signoff/bsu_band_eco.toml`
+(release 1.1) counts as signed off.
 
 ## Use
 
@@ -109,7 +144,9 @@ PASS` from `signoff run signoff/bsu.toml` counts as signed off.
 | `make views check-views` | the hand-off views, and each read back |
 | `make defaults` | cell lists, layer RC, tracks and stage margins for the blocks that follow |
 | `make figures compare-paths` | the project's own figures of the layout |
-| `make signoff` | every stage to GDS, views, defaults, the whole sign-off run and the project's checks |
+| `make signoff` | every stage to GDS, views, defaults, the whole sign-off run and the project's checks, for release 1.0 and then the release 1.1 ECO |
+| `make band-eco eco-finish eco-gds` | the release 1.1 ECO on the release 1.0 layout, in `build/eco/` |
+| `make eco-figures eco-scan-check eco-x-check eco-paths` | the project's checks and worst paths of the ECO layout |
 
 `build/` may be a link to a larger disk. A stage is redone when the content of its inputs changes.
 
@@ -117,7 +154,8 @@ PASS` from `signoff run signoff/bsu.toml` counts as signed off.
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface (`interface.rst`), attitude engine (`engine.rst`), integration notes, flow defaults, design review, verification plan |
+| `eco/` | the release 1.1 RTL and bench changes, as patches on the released sources |
+| `doc/` | specification (`plan.rst`), interface (`interface.rst`), band change (`band_change.rst`), attitude engine (`engine.rst`), integration notes, flow defaults, design review, verification plan |
 | `rtl/` | SystemVerilog, one module per file; `bsu.sv` is the top |
 | `model/` | bit-exact reference model of the engine and the lanes, program assembler, filter test |
 | `tb/` | self-checking top-level testbench |
