@@ -105,6 +105,22 @@ Before and after
      - 8,171, 38,360
      - 8,431, 39,275
 
+The sign-off run of run e1 ended:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   SIGNOFF PASS bsu-band_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The record check was not applicable in that run, because the run wrote the ECO's first row of
+``runs/signoff.csv``. A later run compares against it.
+
 Worst paths through the new cells, on the flow's extraction (``make eco-paths``, copied to
 ``eco_1_1_paths.txt`` beside this record):
 

@@ -14,3 +14,18 @@ bsu,setup_slack_ns,0.734926
 bsu,synth_cells,38360
 bsu,timed_endpoints,38591
 bsu,wire_length_um,3.70651e+06
+bsu-band_eco,bench_frame_cycles,512
+bsu-band_eco,bench_track_latency_cycles,198
+bsu-band_eco,cell_area_um2,943187
+bsu-band_eco,core_area_um2,2.22185e+06
+bsu-band_eco,die_area_um2,2.26838e+06
+bsu-band_eco,excepted_endpoints,422
+bsu-band_eco,exceptions,11
+bsu-band_eco,hold_slack_ns,0.093769
+bsu-band_eco,max_delays_ns,7.5
+bsu-band_eco,period_ns,7.5
+bsu-band_eco,power_mw,34.4618
+bsu-band_eco,setup_slack_ns,0.73391
+bsu-band_eco,synth_cells,39267
+bsu-band_eco,timed_endpoints,39635
+bsu-band_eco,wire_length_um,3.87898e+06

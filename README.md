@@ -24,8 +24,9 @@ release's final database. Release 1.0 stays buildable from the locked `rtl/`, `t
 and the flow scripts, and `make` rebuilds its final DEF unchanged.
 
 Release 1.1 is the commit that records run e1 in `runs/signoff.csv` (run record Release 1.1). In run
-e1, `signoff run signoff/bsu_band_eco.toml --record` on the in-tree build gave the verdict in that
-record. `make signoff` from a clean checkout, which builds and signs off release 1.0 and then the ECO,
+e1, `signoff run signoff/bsu_band_eco.toml --record` on the in-tree build gave **SIGNOFF PASS** (30
+checks passed; rebuilt, levels, faults and record not applicable, the last because that run wrote the
+ECO's first record row). `make signoff` from a clean checkout, which builds and signs off release 1.0 and then the ECO,
 was not run on this commit, so the release 1.1 statement rests on the in-tree run.
 
 | Figure | Release 1.0 (run r1) | Release 1.1 (run e1) |
