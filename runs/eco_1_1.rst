@@ -119,7 +119,10 @@ The sign-off run of run e1 ended:
    SIGNOFF PASS bsu-band_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The record check was not applicable in that run, because the run wrote the ECO's first row of
-``runs/signoff.csv``. A later run compares against it.
+``runs/signoff.csv``. Run e2, ``make signoff`` from a clean checkout of commit c1067a4 (50 minutes),
+rebuilt release 1.0 and the ECO and gave SIGNOFF PASS for ``bsu`` (30 passed) and for
+``bsu-band_eco`` (31 passed, record included). Its final DEFs are identical to the in-tree builds. In
+run e2 the ECO's global-route WNS figure, taken against sign-off's slack, was 274 ps.
 
 Worst paths through the new cells, on the flow's extraction (``make eco-paths``, copied to
 ``eco_1_1_paths.txt`` beside this record):

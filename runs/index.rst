@@ -106,7 +106,7 @@ causes and fixes.
      - 0
      - 1,487,483
    * - e1 (Release 1.1: band ECO on the release 1.0 layout)
-     - ECO, routed, sign-off
+     - ECO, routed, sign-off PASS; run e2 from a clean checkout, PASS for both configurations
      - +0.734
      - 0.00
      - +0.094

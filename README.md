@@ -23,11 +23,12 @@ clears `FRAME_EN` to retune a beam. Register read-back, reset values and table l
 release's final database. Release 1.0 stays buildable from the locked `rtl/`, `tb/` and `constraints/`
 and the flow scripts, and `make` rebuilds its final DEF unchanged.
 
-Release 1.1 is the commit that records run e1 in `runs/signoff.csv` (run record Release 1.1). In run
-e1, `signoff run signoff/bsu_band_eco.toml --record` on the in-tree build gave **SIGNOFF PASS** (30
-checks passed; rebuilt, levels, faults and record not applicable, the last because that run wrote the
-ECO's first record row). `make signoff` from a clean checkout, which builds and signs off release 1.0 and then the ECO,
-was not run on this commit, so the release 1.1 statement rests on the in-tree run.
+Release 1.1 is commit c1067a4. `make signoff` from a clean checkout of it (run e2, 50 minutes) built
+and signed off release 1.0 and then the ECO: **SIGNOFF PASS** for `bsu` (30 passed) and
+**SIGNOFF PASS** for `bsu-band_eco` (31 passed, the record check against run e1 included). Both
+final DEFs are identical to the in-tree builds, release 1.0's to run r1's. The project's own scripts
+passed on both layouts except the RC correlation (both) and the ECO's global-route WNS correlation,
+which stand in `signoff/pending`.
 
 | Figure | Release 1.0 (run r1) | Release 1.1 (run e1) |
 |---|---|---|
@@ -38,7 +39,7 @@ was not run on this commit, so the release 1.1 statement rests on the in-tree ru
 | cells added, removed, moved (frozen check) | | 973 (at most 1,490), 157, 0 |
 | nets rerouted | | 2,210 |
 | longest scan chain | 1,126 | 1,193 |
-| global-route WNS correlation (150 ps) | 5 ps | 230 ps (missed, `signoff/pending`) |
+| global-route WNS correlation (150 ps) | 5 ps | 274 ps against sign-off in run e2 (missed, `signoff/pending`) |
 | global-route RC correlation (90%) | 57.6% (missed) | 54.1% (missed) |
 
 The chip takes the netlist, parasitics, Liberty and GDS again; the abstract, pins, outline and power
