@@ -23,7 +23,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top bsu {*}$sources
-read_sdc -read_dir /opt/signoff constraints/bsu_func.sdc
+read_sdc -read_dir /opt/signoff $func_sdc
 
 # instantiated clock gates
 # Every gate that the RTL places stays, also one whose enable synthesis
