@@ -356,9 +356,32 @@ proc cone_sources {flop} {
   }
   lsort -unique $sources
 }
+# spare flops
+# A flop whose scan enable is tied low is a spare cell. Every input of it
+# but the clock must be tied low, and it stays out of the chain and enable
+# counts.
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  set source [driver $net]
+  expr {$source ne "NULL" && [[$source getMaster] getName] eq "sg13g2_tielo"}
+}
+proc is_spare {inst} { tied_low [$inst findITerm SCE] }
 set scan_flops 0
+set spare_flops 0
+set spare_tied 0
 foreach inst [$block getInsts] {
-  if {[is_flop $inst]} { incr scan_flops }
+  if {![is_flop $inst]} continue
+  if {![is_spare $inst]} {
+    incr scan_flops
+    continue
+  }
+  incr spare_flops
+  set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" ? $iterm : [continue]} }]
+  if {[llength [lmap iterm $inputs { expr {[tied_low $iterm] ? [continue] : $iterm} }]] == 0} { incr spare_tied }
+}
+if {$spare_flops} {
+  result "spare flops tied low" "$spare_tied of $spare_flops" "all" [expr {$spare_tied == $spare_flops}]
 }
 set plain_flops 0
 foreach inst [$block getInsts] {

@@ -65,7 +65,7 @@ if {$side eq "final"} {
   read_db $database
   read_parasitics $parasitics
   set ::clock_tree_built 1
-  read_sdc constraints/bsu_func.sdc
+  read_sdc $::func_sdc
   set_propagated_clock [all_clocks]
   set_operating_conditions -analysis_type on_chip_variation
   set sta_recovery_removal_checks_enabled 1

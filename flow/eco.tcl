@@ -12,7 +12,7 @@ foreach corner {slow fast} {
 }
 read_db $build/routed.odb
 set ::clock_tree_built 1
-read_sdc constraints/bsu_func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 source $build/setup/rc.tcl
 estimate_from_rules $kit_root/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -10,6 +10,10 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--root", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                        help="period and target of a clock, for a speed grade")
+    parser.add_argument("--plusarg", action="append", default=[],
+                        help="added to every bench run")
     arguments = parser.parse_args()
 
     with open(arguments.design) as handle:
@@ -25,7 +29,17 @@ def main():
     for key in ("files", "inc", "data"):
         bench[key] = [moved(path) for path in bench[key]]
     data = f"{root}/tb/data"
-    bench["plusargs"] = [f"{run} +data={data}" for run in bench["plusargs"]]
+    extra = "".join(f" {plusarg}" for plusarg in arguments.plusarg)
+    bench["plusargs"] = [f"{run} +data={data}{extra}" for run in bench["plusargs"]]
+
+    periods = dict(item.split("=", 1) for item in arguments.clock)
+    for clock in design["clocks"]:
+        if clock["port"] in periods:
+            period = float(periods.pop(clock["port"]))
+            clock["period_ns"] = period
+            clock["target_ns"] = period
+    if periods:
+        parser.error(f"no such clock in {arguments.design}: {', '.join(periods)}")
 
     with open(arguments.out, "w") as handle:
         json.dump(design, handle, indent=2)

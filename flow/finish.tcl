@@ -11,7 +11,7 @@ foreach corner {slow fast} {
 }
 read_db [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$build/routed.odb"}]
 set ::clock_tree_built 1
-read_sdc constraints/bsu_func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 source flow/stage_timing.tcl
 file mkdir $build/final

@@ -141,5 +141,8 @@ set_io_pin_constraint -pin_names $east -region [format "right:%.2f-%.2f" $core_b
 set_io_pin_constraint -pin_names $south -region [format "bottom:%.2f-%.2f" [expr {$trim_right + 20}] $core_right]
 place_pins -hor_layers Metal3 -ver_layers Metal2
 
+# pins of a speed grade
+if {[info exists ::env(GRADE_FLOORPLAN)]} { source $::env(GRADE_FLOORPLAN) }
+
 write_db $build/floorplan.odb
 write_def $build/floorplan.def

@@ -21,8 +21,12 @@ KIT_FILES := $(call view,lef,sg13g2_tech.lef) $(call view,lef,sg13g2_stdcell.lef
 	$(KIT)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
 	$(KIT)/libs.tech/librelane/sg13g2_stdcell/tracks.info \
 	$(KIT)/libs.tech/librelane/sg13g2_stdcell/pnr_exclude.cells
-RTL := $(sort $(wildcard rtl/*.sv))
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+# sources and constraints; a speed grade names its own
+RTL_DIR ?= rtl
+SDC_NAME ?= bsu
+export SDC_NAME
+RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
+CONSTRAINTS := $(sort $(wildcard constraints/$(SDC_NAME)_*.sdc))
 SETUP := $(BUILD_DIR)/setup/cells.tcl $(BUILD_DIR)/setup/rc.tcl $(BUILD_DIR)/setup/tracks.tcl
 
 # content stamps
@@ -44,7 +48,7 @@ floorplan: $(BUILD_DIR)/grid.odb
 place: $(BUILD_DIR)/placed.odb check-placed
 flow-ci: check-floorplan check-constraints test-flow-checks equiv signoff-early
 
-STAGE_INPUTS := flow/kit.tcl $(TOOL_VERSIONS)
+STAGE_INPUTS := flow/kit.tcl $(TOOL_VERSIONS) $(GRADE_INPUTS)
 $(call stamp,setup): flow/setup.tcl $(STAGE_INPUTS) $(KIT_FILES)
 $(call stamp,synth): $(SYNTHESIS_SCRIPT) $(STAGE_INPUTS) $(SETUP) $(RTL) $(CONSTRAINTS)
 $(call stamp,floorplan): flow/floorplan.tcl $(STAGE_INPUTS) $(SETUP) $(BUILD_DIR)/synth/bsu_synth.v
@@ -63,7 +67,7 @@ $(SETUP) &: $(call stamp,setup)
 # synthesis
 # The sources are copied first, so that the equivalence proof reads the
 # RTL that was synthesized even while rtl/ is being edited.
-SYNTH_RTL = $(addprefix $(BUILD_DIR)/synth/,$(RTL))
+SYNTH_RTL = $(addprefix $(BUILD_DIR)/synth/rtl/,$(notdir $(RTL)))
 $(BUILD_DIR)/synth/bsu_synth.v: $(call stamp,synth)
 	rm -rf $(BUILD_DIR)/synth
 	mkdir -p $(BUILD_DIR)/synth/rtl

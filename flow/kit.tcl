@@ -30,6 +30,10 @@ proc corner_libs {corner} {
 }
 
 set build $::env(BUILD_DIR)
+
+# constraints of the block or of a speed grade
+set sdc_name [expr {[info exists ::env(SDC_NAME)] ? $::env(SDC_NAME) : "bsu"}]
+set func_sdc constraints/${sdc_name}_func.sdc
 set thread_count $::env(FLOW_THREADS)
 
 # both corners' views
@@ -47,6 +51,6 @@ proc read_corner_views {} {
 proc read_timed_database {database} {
   read_db $database
   set ::clock_tree_built 1
-  read_sdc constraints/bsu_func.sdc
+  read_sdc $::func_sdc
   set_propagated_clock [all_clocks]
 }

@@ -35,3 +35,6 @@ set cap_margin 50
 # Setup repair chose buffers of drive one for nets of up to 0.19 pF, whose
 # delay then follows the spread of the wire estimate.
 set repair_dont_use {sg13g2_buf_1}
+
+# margins of a speed grade
+if {[info exists ::env(GRADE_MARGINS)]} { source $::env(GRADE_MARGINS) }

@@ -57,8 +57,9 @@ lassign [dict get $figures clk slow] clk_insertion clk_skew
 # skew bound
 # The margin table leaves the clock tree 0.35 ns between placement and the
 # clock tree stage, and every register path loses at most the skew between
-# its ends. The macros' early clocks are reported apart.
-set skew_bound 0.35
+# its ends. The macros' early clocks are reported apart. A speed grade
+# gives its own bound.
+set skew_bound [expr {[info exists ::env(SKEW_BOUND)] ? $::env(SKEW_BOUND) : 0.35}]
 lassign [dict get $figures clk fast] clk_insertion_fast clk_skew_fast
 lassign [dict get $figures hclk slow] hclk_insertion hclk_skew
 set fast_advances [dict get $advances fast]

@@ -7,7 +7,7 @@ read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
 foreach lib [corner_libs slow] { read_liberty $lib }
 read_db $build/stitch.odb
-read_sdc constraints/bsu_func.sdc
+read_sdc $func_sdc
 source $build/setup/rc.tcl
 set_dont_use $dont_use
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -26,6 +26,9 @@ proc report_stage {name} {
 source flow/margins.tcl
 set_dont_use $repair_dont_use
 source flow/reset_tree.tcl
+
+# spare cells and settings of a speed grade
+if {[info exists ::env(GRADE_PLACE)]} { source $::env(GRADE_PLACE) }
 
 # port buffers
 # The port buffer command passes over inputs under case analysis, so

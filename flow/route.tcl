@@ -12,13 +12,16 @@ foreach corner {slow fast} {
 }
 read_db $build/cts.odb
 set ::clock_tree_built 1
-read_sdc constraints/bsu_func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 source $build/setup/rc.tcl
 estimate_from_rules $kit_root/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set_dont_use $dont_use
 source flow/stage_timing.tcl
 source flow/clock_arrival.tcl
+
+# wire estimate of a speed grade
+if {[info exists ::env(GRADE_ESTIMATE)]} { source $::env(GRADE_ESTIMATE) }
 
 # global route
 # Vertical tracks run short where wires cross the macro rows, since the
@@ -45,6 +48,7 @@ global_route -start_incremental
 # long nets, and a second setup repair regains what that costs. A last
 # electrical repair holds the margins on the buffers that it adds.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+if {[info exists ::env(GRADE_REPAIR)]} { source $::env(GRADE_REPAIR) }
 repair_timing -setup -setup_margin $setup_margin
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin

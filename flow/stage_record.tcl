@@ -19,13 +19,13 @@ switch $stage {
   synth {
     read_verilog $build/synth/bsu_synth.v
     link_design bsu
-    read_sdc constraints/bsu_func.sdc
+    read_sdc $::func_sdc
     set_dont_use $dont_use
     repair_design -pre_placement
   }
   place {
     read_db $build/placed.odb
-    read_sdc constraints/bsu_func.sdc
+    read_sdc $::func_sdc
     source $build/setup/rc.tcl
     estimate_from_rules $kit_root/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
     estimate_parasitics -placement

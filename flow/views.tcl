@@ -18,7 +18,7 @@ if {[info exists ::env(VIEW_MODE)]} {
   read_db $build/final/bsu_final.odb
   read_spef $build/final/bsu_final_slow.spef
   set ::clock_tree_built 1
-  read_sdc constraints/bsu_$mode.sdc
+  read_sdc constraints/${::sdc_name}_$mode.sdc
   set_propagated_clock [all_clocks]
   write_sdc $views/bsu_${mode}_resolved.sdc
   exit
@@ -63,7 +63,7 @@ proc without_drivers {path} {
 }
 set timing_sdc $scratch/bsu_func_$corner.sdc
 set channel [open $timing_sdc w]
-puts $channel [without_drivers constraints/bsu_func.sdc]
+puts $channel [without_drivers $func_sdc]
 close $channel
 
 set ::clock_tree_built 1
