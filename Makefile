@@ -5,6 +5,7 @@ include flow/flow.mk
 -include flow/backend.mk
 include flow/defaults.mk
 include tests/checks.mk
+include tests/band_load/band_load.mk
 
 SIGNOFF_OUT := build/signoff
 
@@ -57,3 +58,4 @@ signoff:
 
 include flow/views.mk
 include flow/eco.mk
+include flow/grade150.mk

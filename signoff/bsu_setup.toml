@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/bsu_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bsu_shift.sdc"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
