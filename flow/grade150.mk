@@ -7,13 +7,13 @@ GRADE_SRC := $(GRADE_BUILD)/src
 GRADE_PATCHES := $(sort $(wildcard eco/rtl150*.patch))
 GRADE_PIN_SOURCE := build/bsu/floorplan.def
 GRADE_FILES := flow/floorplan150.tcl flow/margins150.tcl flow/place150.tcl flow/spares.tcl flow/repair150.tcl \
-	flow/estimate150.tcl $(GRADE_PIN_SOURCE)
+	$(GRADE_PIN_SOURCE)
 GRADE_SKEW_BOUND := 0.33
 GRADE_FINAL := $(addprefix $(GRADE_BUILD)/final/bsu_final,.odb .def .v _pg.v .spef _slow.spef _fast.spef)
 GRADE_THREADS ?= 8
 
 grade_make = GRADE_FLOORPLAN=flow/floorplan150.tcl GRADE_PIN_SOURCE=$(GRADE_PIN_SOURCE) GRADE_MARGINS=flow/margins150.tcl \
-	GRADE_PLACE=flow/place150.tcl GRADE_REPAIR=flow/repair150.tcl GRADE_ESTIMATE=flow/estimate150.tcl \
+	GRADE_PLACE=flow/place150.tcl GRADE_REPAIR=flow/repair150.tcl \
 	SKEW_BOUND=$(GRADE_SKEW_BOUND) $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_BUILD) RTL_DIR=$(GRADE_SRC)/rtl \
 	SDC_NAME=bsu150 GRADE_INPUTS="$(GRADE_FILES)" FLOW_THREADS=$(GRADE_THREADS) BACKEND_THREADS=$(GRADE_THREADS)
 

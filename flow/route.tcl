@@ -20,9 +20,6 @@ set_dont_use $dont_use
 source flow/stage_timing.tcl
 source flow/clock_arrival.tcl
 
-# wire estimate of a speed grade
-if {[info exists ::env(GRADE_ESTIMATE)]} { source $::env(GRADE_ESTIMATE) }
-
 # global route
 # Vertical tracks run short where wires cross the macro rows, since the
 # macros block Metal2 to Metal4 and Metal5 runs across them. The adjustments
