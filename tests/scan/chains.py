@@ -168,10 +168,19 @@ def main():
                 failures.append(f"chain {index}: scan enable of {flop} comes from {enable}")
         print(f"chain {index} {CLOCKS[index]:4} record {len(expected):5} netlist {len(order):5}")
 
-    left = sorted(flops - traced)
+    # spare flops: scan enable tied low, and so every pin but the clock
+    def tied_low(net):
+        return net in driver and cells[driver[net]][0] == "sg13g2_tielo"
+
+    spares = {flop for flop in flops - traced if tied_low(cells[flop][1].get("SCE"))}
+    for flop in sorted(spares):
+        loose = [pin for pin in ("D", "SCD", "RESET_B") if not tied_low(cells[flop][1].get(pin))]
+        if loose:
+            failures.append(f"spare flop {flop}: {', '.join(loose)} not tied low")
+    left = sorted(flops - traced - spares)
     if left:
         failures.append(f"{len(left)} scan flops are on no chain, first {left[0]}")
-    print(f"scan flops: {len(flops)}, on chains: {len(traced)}")
+    print(f"scan flops: {len(flops) - len(spares)}, on chains: {len(traced)}, spare flops with tied pins: {len(spares)}")
     for failure in failures[:40]:
         print(f"FAIL {failure}")
     if len(failures) > 40:
