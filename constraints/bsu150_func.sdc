@@ -59,7 +59,8 @@ set_false_path -hold -from [get_ports rst_n]
 # fabric reset
 # The bus releases hresetn synchronously to hclk, and recovery and removal
 # are timed at the hclk flops that it clears. No clk flop takes it. The core
-# side sees it through the FIFO open flags, whose crossing is bounded with
-# the other hclk to clk paths.
+# side sees it through the FIFO open flags, each a single bit into a
+# synchronizer. Their clear arcs are not timed by default, so the crossing
+# bound does not reach them.
 set_input_delay {*}$fabric -max 2.7 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0.0 [get_ports hresetn]

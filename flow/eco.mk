@@ -64,7 +64,7 @@ eco-design: $(ECO_BUILD)/design.json
 # hand-off views of the ECO; the abstract must equal the release's
 ECO_VIEW_FILES := $(call view_files,$(ECO_BUILD))
 $(ECO_VIEW_FILES) &: $(ECO_FINAL) $(ECO_BUILD)/final/bsu_final.gds flow/views.tcl flow/lef_abstract.py $(CONSTRAINTS)
-	$(call build_views,$(ECO_BUILD))
+	$(call build_views,$(ECO_BUILD),bsu)
 views: $(ECO_VIEW_FILES)
 
 .PHONY: eco-check-views eco-figures eco-scan-check eco-x-check
@@ -112,3 +112,30 @@ eco-picture: $(ECO_BUILD)/final/bsu_final.def
 eco-paths: $(ECO_FINAL)
 	BUILD_DIR=$(ECO_BUILD) PATHS_SPEF=$(realpath $(ECO_BUILD))/final/bsu_final_%s.spef \
 		$(call measure,flow/eco_paths.tcl,$(ECO_BUILD)/eco_paths.log,eco paths)
+
+# launch clock of the ECO's worst global-route path, stage by stage, on
+# release 1.0's and the ECO's global routes, on both final layouts and on
+# the ECO's global route estimated again with and without the kit's rules
+CLOCK_COMPARE := $(ECO_BUILD)/clock_compare
+clock_case = BUILD_DIR=$(2) FLOW_THREADS=4 COMPARE_DB=$(3) COMPARE_PARASITICS=$(4) COMPARE_OUT=$(CLOCK_COMPARE)/$(1) \
+	$(LAYOUT_TOOL) -exit -no_init -threads 4 -log $(CLOCK_COMPARE)/$(1).log flow/eco_clock_compare.tcl > /dev/null 2>&1 \
+	|| { tail -5 $(CLOCK_COMPARE)/$(1).log; exit 1; }
+.PHONY: eco-clock-compare
+eco-clock-compare: $(ECO_FINAL) $(FINAL)
+	rm -rf $(CLOCK_COMPARE)
+	mkdir -p $(CLOCK_COMPARE)
+	$(call clock_case,a,$(BUILD_DIR),$(BUILD_DIR)/route_global.odb,$(BUILD_DIR)/route_global)
+	$(call clock_case,b,$(ECO_BUILD),$(ECO_BUILD)/route_global.odb,$(ECO_BUILD)/route_global)
+	$(call clock_case,c_release,$(BUILD_DIR),$(BUILD_DIR)/final/bsu_final.odb,$(BUILD_DIR)/final/bsu_final)
+	$(call clock_case,c_eco,$(ECO_BUILD),$(ECO_BUILD)/final/bsu_final.odb,$(ECO_BUILD)/final/bsu_final)
+	$(call clock_case,b_rules,$(ECO_BUILD),$(ECO_BUILD)/route_global.odb,rules)
+	$(call clock_case,b_layers,$(ECO_BUILD),$(ECO_BUILD)/route_global.odb,layers)
+	$(call clock_case,a_layers,$(BUILD_DIR),$(BUILD_DIR)/route_global.odb,layers)
+	$(PYTHON_EXE) flow/eco_clock_compare.py --folder $(CLOCK_COMPARE) \
+		--case a=$(BUILD_DIR)/route_global_slow.spef --case b=$(ECO_BUILD)/route_global_slow.spef \
+		--case c_release=$(BUILD_DIR)/final/bsu_final_slow.spef --case c_eco=$(ECO_BUILD)/final/bsu_final_slow.spef \
+		--case b_rules=$(CLOCK_COMPARE)/b_rules_slow.spef --case b_layers=$(CLOCK_COMPARE)/b_layers_slow.spef \
+		--case a_layers=$(CLOCK_COMPARE)/a_layers_slow.spef \
+		--deltas a:b --deltas a:b_rules --nets a:b --nets a:b_rules --nets b_layers:b \
+		--rerouted $(ECO_BUILD)/reports/eco_changes.txt > $(CLOCK_COMPARE)/compare.txt
+	grep -A12 "^stage-by-stage change, b less a" $(CLOCK_COMPARE)/compare.txt

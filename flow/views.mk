@@ -21,7 +21,8 @@ views: $(VIEW_FILES)
 
 # Each timing view is written in a session of its own, so that no corner
 # takes another's arcs.
-# $(call build_views,BUILD) writes BUILD/views from the layout in BUILD/final.
+# $(call build_views,BUILD,SDC) writes BUILD/views from the layout in BUILD/final,
+# with the constraints constraints/SDC_*.sdc under the view names bsu_*.sdc.
 build_views = rm -rf $(1)/views $(1)/views_run && \
 	mkdir -p $(1)/views $(1)/views_run && \
 	for corner in $(VIEW_CORNERS); do \
@@ -37,11 +38,12 @@ build_views = rm -rf $(1)/views $(1)/views_run && \
 	cp $(1)/final/bsu_final_pg.v $(1)/views/bsu_pg.v && \
 	cp $(1)/final/bsu_final.gds $(1)/views/bsu.gds && \
 	$(foreach pair,$(VIEW_SPEF),cp $(1)/final/$(word 2,$(subst :, ,$(pair))) $(1)/views/bsu_$(word 1,$(subst :, ,$(pair))).spef &&) \
-	cp constraints/bsu_common.sdc $(foreach mode,$(VIEW_MODES),constraints/bsu_$(mode).sdc) $(1)/views/ && \
+	$(foreach name,common $(VIEW_MODES),sed 's#constraints/$(2)_#constraints/bsu_#' constraints/$(2)_$(name).sdc \
+		> $(1)/views/bsu_$(name).sdc &&) \
 	ls -l $(1)/views
 
 $(VIEW_FILES) &: $(VIEW_SOURCES) flow/views.tcl flow/lef_abstract.py $(CONSTRAINTS)
-	$(call build_views,$(BUILD_DIR))
+	$(call build_views,$(BUILD_DIR),bsu)
 
 # read-back of a views folder
 # $(call check_views,VIEWS,SCRATCH) reads every view back and fails on the
