@@ -9,7 +9,10 @@ it. Findings R1 to R12 come from the first review of the plan, S1 to S5 from a s
 the plan and the requirements, and P1 from the first global route, which changed the floorplan.
 Findings E1 to E9 come from the review of the release 1.1 change (Band settings at frame start)
 against the requirements, made before the ECO was written by a reviewer who had no part in the
-change, and E10 from the design of its structure.
+change, and E10 from the design of its structure. Findings G1 to G17 come from the review of the
+150 MHz speed grade (section 150 MHz speed grade of the specification and its constraints) against
+the requirements, made before the grade's layout by a reviewer who had no part in them, partly on a
+trial placement of the grade.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +255,9 @@ change, and E10 from the design of its structure.
      - The banks are clocked by the free-running ``clk``, and only the carried scale and parity by the
        pipeline clock. The specification gives the reason.
      - the ECO's clock assignment by domain; the bench was not shown to fail on a bank moved to the
-       pipeline clock, and it passes a bank that loads one cycle late (listed as a weakness)
+       pipeline clock. The bench passes a bank that loads one cycle late, and the bank load check
+       (``make band-load-check``, a bench assertion of its own) fails on it
+       (``make band-load-check-bad``)
    * - E9
      - The new band-bit path at the element stage and the hold at the new flip-flops were not timed at
        review.
@@ -268,3 +273,126 @@ change, and E10 from the design of its structure.
      - Band and scale are both selected at the element stage, and the scale is carried with the word
        (32 flip-flops a lane).
      - bench run band_change (aborts under stalls)
+   * - G1
+     - The floorplan stage places the pins anew for the grade's netlist, and 332 of 362 pins moved
+       against release 1.1, with the order changed on every edge, so the chip would need a new
+       floorplan.
+     - serious
+     - The grade's floorplan copies every signal pin, with layer and shape, from the release floorplan
+       after the pin placer.
+     - sign-off group frozen of ``bsu150`` (ports, pins, pin order, outline against release 1.1's final
+       layout)
+   * - G2
+     - The abstract cannot equal release 1.1's after its first line, because each pin's antenna figures
+       come from the new wiring.
+     - minor
+     - The specification calls the antenna figures new, and the comparison of the abstracts leaves them
+       out and lists them.
+     - comparison of the grade's abstract with release 1.1's in ``make check-views`` (run record 150 MHz
+       speed grade)
+   * - G3
+     - The spare flops are ``sg13g2_sdfrbpq_1`` and count as scan flops, so the placement check fails
+       the chains and the scan enable tree, and the clock tree stage stops on the enable tree.
+     - serious
+     - Both checks know a spare flop by its tied scan enable and leave it out of the chain and enable
+       counts, and the placement check requires every input of it but the clock to be tied low.
+     - ``check-placed`` and the clock tree stage of the grade (8,431 of 8,431 flops in chains and on the
+       enable tree, every spare flop tied)
+   * - G4
+     - With their clock pins tied low the spare flops are unclocked registers, which the timing set-up
+       check reports.
+     - serious
+     - The spare flop's clock pin joins ``clk`` before the clock tree, so the tree reaches it like any
+       register.
+     - sign-off groups clocks and sdc of ``bsu150``; ``make grade-spares`` fails a spare flop whose
+       clock is not on a clock net
+   * - G5
+     - Each cluster takes 192 um2, 1.5% of each logic band between the macro rows, and with release
+       1.1's function the two bands are placed above 65%.
+     - serious
+     - No fix on the frozen outline. The miss is listed with its figures, and routability is judged at
+       global and detailed route.
+     - ``check-placed`` of the grade, which must fail on exactly the two band densities; signoff/pending
+   * - G6
+     - At placement the clocks are ideal, so the macros' read paths (5.42 ns to the output) keep 0.57
+       ns, below the 0.85 ns placement margin, and repair spends area on them.
+     - minor
+     - The grade's placement gives the macro clock pins the tree's advance of 0.40 ns as clock latency.
+       The specification gives the grade's margins and their derivation.
+     - placement margin of the grade's stage record (run record 150 MHz speed grade)
+   * - G7
+     - The time left in the block was counted without the 0.2 ns uncertainty, unlike the specification,
+       and ``imu_valid`` ends at a clock gate whose clock is 0.84 ns early, so it has about 1.3 ns, not
+       2.567 ns.
+     - ambiguity
+     - The table counts the uncertainty, and the text gives the ``imu_valid`` and ``rst_n`` cases.
+     - sign-off group slack of ``bsu150`` (port paths in func mode)
+   * - G8
+     - A clock gate's clock arrives 0.7 to 0.85 ns early, more than twice the skew bound, and its enable
+       check is the worst end at global route in a trial.
+     - minor
+     - The specification states the gating check's budget. The grade sizes the cells on the worst path
+       into each gate under the stage margin before the general repair, since setup repair does not take
+       gating checks as ends.
+     - the grade's clock tree and route stage logs (gating ends sized) and sign-off group slack
+   * - G9
+     - ``REGEN`` stores at most 2,666 cycles, which is 17.8 us at 150 MHz, not 20 us.
+     - ambiguity
+     - The specification states the grade's ceiling in time. The RTL is not changed for it.
+     - none new; the bench's register runs check the stored value in cycles
+   * - G10
+     - The bench runs at a core period of 7.5 ns unless told, so it would check the grade at release
+       1.1's ratio of fabric to core clock.
+     - minor
+     - The grade's design file gives ``clk`` 6.667 ns. At that period the bench's ``band_change`` run
+       fails on seeds 1, 2 and 5, because one trial times its frame request for the write delay at
+       7.5 ns and then expects an abort that the interface rules do not call for. The design was
+       traced cycle by cycle through the failing trials and does what the specification requires,
+       with no hang. The bench is locked, so sign-off runs it at its own ratio, and the miss is held
+       as it stands by a target of its own.
+     - sign-off group bench of ``bsu150`` (release ratio); ``make band-load-check-150-ratio`` (every
+       bench run at 6.667 ns, failing only as described, with the bank load check passing in all 15)
+   * - G11
+     - The chains are stitched again on the new placement, so the shift paths and their hold are new.
+     - minor
+     - The specification says so.
+     - ``make grade-scan-check``; sign-off hold in shift mode
+   * - G12
+     - The SDC views change (period, sourced file, the instances of the resolved files).
+     - nit
+     - The specification lists them among the new views.
+     - none new
+   * - G13
+     - No make target reported the spare distance.
+     - minor
+     - ``make grade-spares`` reports it against the 150 um bound and ``make test-grade-spares`` shows it
+       fail on a layout without spares.
+     - ``make grade-spares``, ``make test-grade-spares``
+   * - G14
+     - The 150 um bound holds, but two tiles between the macro rows have room only in a strip narrower
+       than a cluster, and legalization spreads a cluster's cells.
+     - nit
+     - The bound's derivation names both, and the distance is measured to the centre of the cells as
+       placed.
+     - ``make grade-spares``
+   * - G15
+     - The reason given for leaving the spare flops free was wrong while their clocks were tied, the tie
+       cells were placed two sites apart though four sites wide, and a cluster's first row overran its
+       footprint.
+     - nit
+     - Clock pins on ``clk`` (G4), tie cells placed edge to edge, and the footprint counts the tie cells
+       and breaks rows before a cell that would overrun.
+     - the grade's placement log and ``check-placed``
+   * - G16
+     - The fabric reset reaches the core side through the FIFO open flags, which the constraints call
+       bounded, but with the timer's defaults the asynchronous clear arcs are not timed.
+     - nit
+     - The path ends in a synchronizer as a single bit, and the crossings check covers it. The grade's
+       constraints say so. The release constraints are locked and keep their comment.
+     - sign-off group crossings of ``bsu150``
+   * - G17
+     - The skew bound had two derivations, the margin gap of the specification (0.35 ns) and 5% of the
+       period (0.33 ns).
+     - nit
+     - The grade takes the smaller and says so.
+     - ``make grade-figures`` (clock skew against 0.33 ns)

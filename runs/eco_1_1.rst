@@ -159,7 +159,9 @@ Unmet and unchecked
 - The global-route WNS correlation misses on the ECO layout. On the unchanged path from
   ``u_attitude.u_sequencer.issue_b[2]`` to ``u_attitude.u_mac.operand_b[8]`` the incremental global
   route puts the launch clock 0.23 ns later than the release's global route did, while the
-  extracted paths agree. The cause within the estimate of the nets that the ECO did not route was
-  not found. It stands in ``signoff/pending``.
+  extracted paths agree. It stands in ``signoff/pending``. The cause was found later (run record
+  Launch clock of the release 1.1 global-route estimate): the ECO stage estimates without the kit's
+  extraction rules.
 - The RC correlation misses as on release 1.0.
 - The bench cannot see the landing cycle of a write, and it passes a bank that loads one cycle late.
+  The bank load check added with release 1.2 (``make band-load-check``) sees it.
