@@ -44,6 +44,10 @@ step bench make bench
 step eco_sources make eco-sources eco-design
 step eco_signoff signoff run signoff/bsu_band_eco.toml --only lock,design,bench --out build/ci/eco
 
+# release 1.2: lock and design of the 150 MHz grade, and the bank load check with its bad copy
+step grade make grade-ci
+step band_load make band-load-check band-load-check-bad
+
 # trial flow to global placement, its checks, equivalence and early sign-off
 step flow make flow-ci
 step defaults make defaults test-defaults

@@ -31,15 +31,16 @@ if {[info exists ::env(CHECK_MODE)]} {
   read_spef $views/bsu_$corner.spef
 
   # A driver whose net has no load has no wire and no parasitics, and is
-  # counted apart. Any other unannotated driver fails the check.
+  # counted apart, as is a spare cell's output without a net. Any other
+  # unannotated driver fails the check.
   with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
   if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found} $annotation -> count names]} {
     error "no annotation count in the parasitics report: $annotation"
   }
   set unloaded 0
   foreach name $names {
-    set net [get_nets -of_objects [get_pins $name]]
-    if {[llength [get_pins -of_objects $net -filter "direction == input"]]} {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net ne "NULL" && [llength $net] && [llength [get_pins -of_objects $net -filter "direction == input"]]} {
       error "$name drives a load but has no parasitics in bsu_$corner.spef"
     }
     incr unloaded

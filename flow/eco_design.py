@@ -12,8 +12,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
                         help="period and target of a clock, for a speed grade")
-    parser.add_argument("--plusarg", action="append", default=[],
-                        help="added to every bench run")
+    parser.add_argument("--sdc", action="append", default=[],
+                        help="constraints of the flow, for a speed grade")
     arguments = parser.parse_args()
 
     with open(arguments.design) as handle:
@@ -29,8 +29,7 @@ def main():
     for key in ("files", "inc", "data"):
         bench[key] = [moved(path) for path in bench[key]]
     data = f"{root}/tb/data"
-    extra = "".join(f" {plusarg}" for plusarg in arguments.plusarg)
-    bench["plusargs"] = [f"{run} +data={data}{extra}" for run in bench["plusargs"]]
+    bench["plusargs"] = [f"{run} +data={data}" for run in bench["plusargs"]]
 
     periods = dict(item.split("=", 1) for item in arguments.clock)
     for clock in design["clocks"]:
@@ -40,6 +39,8 @@ def main():
             clock["target_ns"] = period
     if periods:
         parser.error(f"no such clock in {arguments.design}: {', '.join(periods)}")
+    if arguments.sdc:
+        design["flow"]["sdc"] = arguments.sdc
 
     with open(arguments.out, "w") as handle:
         json.dump(design, handle, indent=2)

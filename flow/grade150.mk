@@ -59,7 +59,7 @@ grade-records: grade-final
 # its own expectation (band-load-check-150-ratio).
 $(GRADE_BUILD)/design.json: $(GRADE_SRC)/applied flow/eco_design.py
 	$(PYTHON_EXE) flow/eco_design.py --design $(GRADE_SRC)/design.json --root $(GRADE_SRC) --out $@ \
-		--clock clk=6.667
+		--clock clk=6.667 --sdc constraints/bsu150_func.sdc
 grade-design: $(GRADE_BUILD)/design.json
 
 # spare clusters against the bound, and starting utilization with and without them
@@ -130,3 +130,12 @@ grade-check-views: $(GRADE_VIEW_FILES) $(ECO_VIEW_FILES)
 	@echo "the grade's abstract equals release 1.1's but for the antenna lines: \
 		$$(grep -c ANTENNA $(ECO_BUILD)/views/bsu.lef) in release 1.1, $$(grep -c ANTENNA $(GRADE_BUILD)/views/bsu.lef) in the grade, \
 		$$(diff <(grep ANTENNA $(ECO_BUILD)/views/bsu.lef) <(grep ANTENNA $(GRADE_BUILD)/views/bsu.lef) | grep -c '^>') differing"
+
+# continuous integration of the grade: lock and design, and the bench only
+# where the grade's RTL differs from release 1.1's, whose bench CI runs
+.PHONY: grade-ci
+grade-ci: $(GRADE_BUILD)/design.json
+	signoff run signoff/bsu150.toml --only lock,design --out build/ci/grade
+	if diff -r $(ECO_SRC)/rtl $(GRADE_SRC)/rtl > /dev/null; then \
+		echo "the grade's RTL equals release 1.1's, whose bench ran in the release 1.1 step"; \
+	else signoff run signoff/bsu150.toml --only bench --out build/ci/grade_bench; fi

@@ -29,3 +29,18 @@ bsu-band_eco,setup_slack_ns,0.73391
 bsu-band_eco,synth_cells,39267
 bsu-band_eco,timed_endpoints,39635
 bsu-band_eco,wire_length_um,3.87898e+06
+bsu150,bench_frame_cycles,512
+bsu150,bench_track_latency_cycles,198
+bsu150,cell_area_um2,974926
+bsu150,core_area_um2,2.22185e+06
+bsu150,die_area_um2,2.26838e+06
+bsu150,excepted_endpoints,422
+bsu150,exceptions,11
+bsu150,hold_slack_ns,0.077413
+bsu150,max_delays_ns,6.667
+bsu150,period_ns,6.667
+bsu150,power_mw,39.3895
+bsu150,setup_slack_ns,0.699043
+bsu150,synth_cells,39504
+bsu150,timed_endpoints,39635
+bsu150,wire_length_um,3.70418e+06
