@@ -17,6 +17,10 @@ grade_make = GRADE_FLOORPLAN=flow/floorplan150.tcl GRADE_PIN_SOURCE=$(GRADE_PIN_
 	SKEW_BOUND=$(GRADE_SKEW_BOUND) $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_BUILD) RTL_DIR=$(GRADE_SRC)/rtl \
 	SDC_NAME=bsu150 GRADE_INPUTS="$(GRADE_FILES)" FLOW_THREADS=$(GRADE_THREADS) BACKEND_THREADS=$(GRADE_THREADS)
 
+# The grade's own make reads this file too, and takes its rules from the
+# release flow alone.
+ifneq ($(BUILD_DIR),$(GRADE_BUILD))
+
 .PHONY: grade-sources grade-synth grade-place grade-route grade-final grade-gds grade-equiv grade-records
 
 # release 1.1's patched sources, and the grade's own RTL patches on top
@@ -44,10 +48,14 @@ grade-place: grade-synth
 	grep -E "^density band|^spare flops" $(GRADE_BUILD)/check_placed.log
 grade-route: grade-place
 	+$(grade_make) $(GRADE_BUILD)/routed.odb
-grade-final: grade-route
-	+$(grade_make) $(GRADE_FINAL)
-grade-gds: grade-final
-	+$(grade_make) $(GRADE_BUILD)/final/bsu_final.gds
+
+# The grade's files are made in its own make, which redoes a stage only when
+# its inputs change, so the rule always asks it.
+GRADE_OUTPUTS := $(GRADE_FINAL) $(GRADE_BUILD)/final/bsu_final.gds
+$(GRADE_OUTPUTS) &: grade-place
+	+$(grade_make) $(GRADE_OUTPUTS)
+grade-final: $(GRADE_FINAL)
+grade-gds: $(GRADE_BUILD)/final/bsu_final.gds
 grade-equiv: grade-place
 	+$(grade_make) equiv
 grade-records: grade-final
@@ -139,3 +147,5 @@ grade-ci: $(GRADE_BUILD)/design.json
 	if diff -r $(ECO_SRC)/rtl $(GRADE_SRC)/rtl > /dev/null; then \
 		echo "the grade's RTL equals release 1.1's, whose bench ran in the release 1.1 step"; \
 	else signoff run signoff/bsu150.toml --only bench --out build/ci/grade_bench; fi
+
+endif
