@@ -33,7 +33,7 @@ $(GRADE_SRC)/applied: $(ECO_SRC)/applied $(GRADE_PATCHES)
 	touch $@
 
 # layout stages, each in the grade's make
-grade-synth: $(GRADE_SRC)/applied $(GRADE_PIN_SOURCE)
+grade-synth: $(GRADE_SRC)/applied $(BUILD_DIR)/floorplan.odb
 	+$(grade_make) $(GRADE_BUILD)/synth/bsu_synth.v
 # The placed-design check must fail on the two band densities alone, which
 # release 1.1's function and the spares put over 65% on the frozen outline
