@@ -381,6 +381,51 @@ The host sees one change: a write to ``SCALE_TX``, ``SCALE_RX`` or ``CTRL.BEAM_B
 takes effect at the next frame start instead of inside the frame in flight, so the host no longer
 clears ``FRAME_EN`` to retune. Register read-back, reset values and table loads are unchanged.
 
+Release 1.2
+-----------
+
+Release 1.2 is the 150 MHz grade of release 1.1 (150 MHz speed grade): the same function and
+registers with ``clk`` at 6.667 ns, laid out anew on release 1.1's outline and pins, with spare
+cells. ``make views`` builds its views in ``build/bsu150/views``, and ``make check-views`` reads them
+back and compares its abstract with release 1.1's after the header, leaving out the antenna lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.2 against release 1.1
+     - The chip
+   * - ``bsu.lef``
+     - identical but for the antenna figures of each pin (2,260 lines against 2,034), which the router
+       writes from the new wiring
+     - keeps the outline, pins and obstructions, and runs its antenna check on the edge nets again
+   * - pins, pin order, outline, power feed and straps
+     - unchanged (the frozen check of the grade's sign-off, and the same grid script and feed points)
+     - keeps its floorplan, power connections and feed points
+   * - ``bsu.v``, ``bsu_pg.v``, SPEF, GDS
+     - new layout, 52,309 placed cells with the spares (run g3)
+     - takes them again for LVS, DRC, fill, chip timing and simulation
+   * - ``bsu_slow.lib``, ``bsu_typ.lib``, ``bsu_fast.lib``
+     - new arcs, the same pins and area; clock to ``wt_valid`` 2.511 ns late at slow (run g3)
+     - times every port again at the grade's clock
+   * - SDC
+     - ``clk`` at 6.667 ns and the crossing and ``rst_n`` bounds at one core period, written under the
+       release names ``bsu_func.sdc``, ``bsu_shift.sdc`` and ``bsu_common.sdc``
+     - takes them again
+
+The port budgets keep their release values in nanoseconds. Only the time left inside the block
+changes (section 150 MHz speed grade).
+
+The grade carries 119 spare clusters, one in each tile of 120 um by 30 rows that has room, as near
+the tile's centre as the macros allow. Each holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two
+``sg13g2_nor2_2``, one ``sg13g2_mux2_2``, one ``sg13g2_a21o_2``, one ``sg13g2_buf_4``, one
+``sg13g2_sdfrbpq_1`` and three ``sg13g2_tielo``. Gate inputs and the flop's data, scan and reset pins
+are tied low, and the flop's clock is on the ``clk`` tree. Cells are named ``spare_ROW_COLUMN_N``
+(``N`` 0 to 9 in the order above, ties ``tie0`` to ``tie2``), and no register is more than 140.7 um
+from a cluster's centre (bound 150 um, run g3).
+
+.. include:: spares150.rst
+
 What the chip must check
 ------------------------
 

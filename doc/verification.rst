@@ -583,7 +583,7 @@ Limits
 
 * The landing cycle of a write is known only to within the window above, so a frame that starts while a
   write is in flight may use either version. The bench cannot tell a bank that loads a cycle early or
-  late from the right one, as the third altered copy shows.
+  late from the right one, as the third altered copy shows. The bank load check below sees it.
 * A frame that starts during a stall has no lower bound from its first word. The run's own checks
   cover the writes answered well inside a frame or before a commit.
 * A frame aborted after its first word has no second word, so that word is not compared, as in
@@ -594,6 +594,66 @@ Limits
 * A band write lost in a fabric reset may still land. The bench allows frames to use it and never
   requires them to, but no run drives it, and the host's view of the registers is not read back after
   it.
+
+Bank load check
+~~~~~~~~~~~~~~~
+
+The landing cycle is seen from inside the design by ``tb/bsu_band_load_check.sv``, which is bound into
+``bsu`` beside the locked bench and reads the core register port, the sweep's frame start and token
+register and each lane's two banks. A write lands in cycle w when the register port writes
+``CTRL`` bits 3:2, ``SCALE_TX`` or ``SCALE_RX`` in that cycle. The check requires:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cycle
+     - Rule
+   * - every cycle out of reset
+     - the band registers hold the settings of the writes landed up to the cycle before
+   * - s + 1
+     - the token register holds a valid first token whose parity differs from the previous frame's
+   * - s + 2
+     - all four lanes' banks of the new frame's parity hold the settings of the writes landed up to
+       cycle s
+   * - any other cycle
+     - a bank changes only at the end of cycle s + 1 of a start of its own parity
+
+A start with a core reset in cycle s + 1 is counted apart. The check prints the starts, the loads
+checked, the loads that changed a known value and the writes that landed in s and in s + 1, and fails
+if it checked none. ``tests/band_load/run.sh`` runs it with every bench run that starts frames and
+``band_change`` on seeds 1 to 5, and fails unless some load changed a bank and some write landed in s
+and in s + 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - Result (run g3)
+   * - ``make band-load-check`` (release 1.1)
+     - passes: 4,184 loads, 1,692 changing a known value, writes landing in s 25 times and in
+       s + 1 17 times, all in odd frames; 11 s
+   * - ``make band-load-check-bad`` (odd bank loading one cycle late)
+     - the check fails in all 15 runs and names the odd bank; the bench prints BENCH PASS in the same
+       simulations
+   * - ``make band-load-check-150`` (release 1.2)
+     - passes as on release 1.1
+   * - ``make band-load-check-150-ratio`` (release 1.2, core clock 6.667 ns)
+     - the check passes in all 15 runs; the bench fails ``band_change`` on seeds 1, 2 and 5 (below)
+
+The bench lands a write in the start cycle only in odd frames, so an even bank that loads the values
+held in cycle s - 1 instead of s passes the check. An error of the load cycle is caught for both
+parities, because ``band_change`` changes the even bank at every load.
+
+At the 150 MHz grade's clock the second frame-follow trial of ``band_change`` issues its frame request
+for the write delay at 7.5 ns. With ``hclk`` at almost exactly three core cycles the write lands
+13 cycles after its issue instead of 10, the first frame's last word leaves one cycle before the
+measurement solution, and the pending request and the solution start one frame, as the interface
+specification requires for events that meet while no frame is in flight. The trial expects a second
+frame to start and be aborted, reports the abort as missing, and the next trial then runs late. The
+design was traced cycle by cycle through both trials and kept every rule. Six of ten seeds at 7.5 ns
+were one cycle from the same outcome, so the trial is fragile at the release clock too.
 
 Mutants
 -------

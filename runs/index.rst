@@ -113,6 +113,30 @@ causes and fixes.
      - 0
      - 0
      - 1,513,863
+   * - g1 (Release 1.2: the 150 MHz grade)
+     - global route, then detailed route; pins placed anew
+     - +0.27 (global route)
+     - 0
+     - +0.13 (global route)
+     -
+     - 0 (router)
+     -
+   * - g2 (Release 1.2)
+     - routed, sign-off slack, clocks, frozen and electrical only
+     - +0.807
+     - 0
+     - +0.083
+     - 0
+     - 0 (router)
+     - 1,548,471
+   * - g3 (Release 1.2)
+     - whole sign-off: FAIL on the bench's band_change run at 6.667 ns, then listed as open
+     - +0.699
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 1,545,602
 
 The first route stopped at global route, and its timing is the clock tree stage's, on estimates.
 The channel trial ran on a trial floorplan, which the committed floorplan then took over. The DRC

@@ -1,0 +1,276 @@
+Release 1.2: the 150 MHz grade (runs g1 to g3)
+==============================================
+
+Release 1.2 is a new layout of release 1.1's function with ``clk`` at 6.667 ns, on release 1.1's
+outline and pins, with spare cells (section 150 MHz speed grade of the specification). Run g3 is
+``make grade-gds grade-design`` followed by ``signoff run signoff/bsu150.toml --record`` and the
+project's figures of the layout (``make grade-figures grade-spares grade-scan-check grade-x-check
+grade-check-views``). The grade is laid out by the release flow in a make of its own
+(``flow/grade150.mk``), in ``build/bsu150``, from release 1.1's patched sources, with its own
+constraints, pins, margins, placement settings and repair. Setup and hold below are sign-off's where
+sign-off is named, and the flow's stage records otherwise.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Run
+     - Changed
+     - Gained, or found
+   * - g1
+     - First layout: release flow at 6.667 ns, spares after global placement with every input tied
+       low, nominal wire estimate with the release margins.
+     - Placement kept only +0.567 ns against the 0.85 ns margin, all of it on the macros' read paths
+       (5.42 ns clock to output) under ideal clocks. With the tree's 0.40 ns macro advance given as
+       clock latency at placement it kept +0.960 ns. The bands were placed at 66.7% and 66.8%, over
+       65%. A check of the pins found 332 of 362 placed anew (review row G1). The worst end at
+       global route was the enable of a register-file clock gate (+0.27 ns), behind weak drivers
+       that setup repair, which does not take gating checks as ends, never sized.
+   * - g1b
+     - Global placement density 0.55 instead of 0.56.
+     - Bands at 65.9% and 66.9%: no better, since the lanes' logic stays beside its macros. Not kept.
+   * - g2
+     - Pins copied from the release floorplan, spare flops clocked from ``clk``, sizing of the cells
+       on the worst path into each gate under the margin and a repair by sizing alone ahead of the
+       buffering repair, and a global-route estimate with the slow corner's 1.12 on the kit's
+       capacitance, repaired to 0.45 ns.
+     - Frozen pins, pin order and outline passed. Placement +0.968 ns, clock tree +0.870 ns, global
+       route +0.35 ns, extracted (flow) +0.76 ns; sign-off setup +0.807 ns and hold +0.083 ns. The
+       scaled estimate read the worst slack 0.41 ns below extraction, which misses the 150 ps
+       correlation, so it was not kept.
+   * - g3
+     - The kit's nominal estimate again, repaired to an end-by-end margin of 0.70 ns.
+     - Global route +0.70 ns against +0.699 ns at sign-off (1 ps), 2,860 um2 less repair than g2,
+       and every stage over its margin.
+
+No gating end fell under its stage margin in g2 and g3 once the cells ahead of the gates had been
+sized by the general repair (``gating ends: 0 of 0 sizes kept`` in both stage logs), so the gating
+step changed nothing there. No RTL change was needed, since every stage kept its margin.
+
+The global-route estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's twenty worst global-route paths read about 0.4 ns pessimistic against extraction, and
+the run record of release 1.0 found that capacitance gives most of it. The paths were taken again end
+by end on release 1.0's layout (``flow/estimate_bias.py`` and ``flow/estimate_bias.tcl``). The
+pessimism is a selection. The estimate errs net by net between 0.71 and 1.17 of the slow extraction
+(10th to 90th percentile), following the coupling that global routes cannot see, and the paths that it
+calls worst are those whose loads it overstates (median ratio 1.019 on their nets against 0.904 on all
+others). The forced-path comparison also misses that another path to the same end becomes the worst.
+End by end, the estimate is optimistic instead, by 0.21 to 0.28 ns on setup-critical ends, because
+sign-off takes the slow corner's capacitance 12% above the kit's nominal rules and the estimate from
+the rules is nominal at both corners.
+
+Run g2 corrected that bias in the estimate, and the design's worst slack then read 0.41 ns below
+extraction, as the same scaling had done on release 1.0 (+0.312 against +0.735 ns). Run g3 keeps the
+nominal estimate and corrects the margin, which had come from the forced paths. With the nominal
+estimate, every end of release 1.0 that missed a target once extracted was caught by a margin of
+0.685 ns, so the grade repairs global routes to 0.70 ns (release 0.80 ns).
+
+Stage margins of run g3
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup ns (slow)
+     - Margin ns
+     - Hold ns (fast)
+     - Design area um2
+   * - synthesis (its own estimate)
+     - +0.07
+     -
+     -
+     - 1,280,989
+   * - placement (ideal clocks, macros 0.40 ns early)
+     - +0.968
+     - 0.85
+     -
+     - 1,494,255
+   * - clock tree
+     - +0.870
+     - 0.50
+     - +0.100
+     - 1,531,268
+   * - global route, before repair
+     - -0.150
+     -
+     - +0.040
+     - 1,531,268
+   * - global route, repaired
+     - +0.700
+     - 0.70
+     - +0.150
+     - 1,545,597
+   * - final, flow's extraction
+     - +0.660
+     -
+     - +0.080
+     - 1,545,602
+   * - final, sign-off
+     - +0.699
+     -
+     - +0.077
+     -
+
+Global route after repair left 43 gcells over capacity (release 1.0: 359), and detailed route ended
+with no violation. The worst paths at sign-off are in ``grade150_paths.txt`` beside this record. The
+worst setup end runs from ``u_regs.frame_req`` through the frame timer's reload to
+``u_sweep.timer_count[11]`` (+0.699 ns). The worst hold end is the removal check of ``hresetn`` at
+``u_ahb.irq_enable[0]`` (+0.077 ns), as in release 1.0.
+
+Spare cells
+-----------
+
+.. image:: grade150_spares.png
+   :width: 600
+
+*The 119 spare clusters of run g3, marked.*
+
+``make grade-spares`` on run g3::
+
+    utilization: 54.83% (cells 844701 um2 over 1540716 um2 of core less macros and keep-out), target 53% within 0.45%, FAIL
+    spares: 119 clusters, area 22887 um2 (1.49% of the free core), worst register distance 140.7 um at
+      u_attitude.gen_pending\[1\].component\[9\]$_DFF_PP0_, mean 57.6 um, bound 150.0 um, 0 faults, pass
+    starting utilization: 54.83% without spares, 56.32% with them
+
+``make test-grade-spares`` runs the distance figure on release 1.1's layout, which has no spares, and
+expects it to stop with ``holds no spare cluster``. It did.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r1 (release 1.0)
+     - Run e1 (release 1.1)
+     - Run g3 (release 1.2)
+   * - ``clk`` period
+     - 7.5 ns
+     - 7.5 ns
+     - 6.667 ns
+   * - setup, func, slow, sign-off
+     - +0.735 ns
+     - +0.734 ns
+     - +0.699 ns
+   * - hold, every mode and corner, sign-off
+     - +0.093 ns
+     - +0.094 ns
+     - +0.077 ns
+   * - scan shift setup, slow, sign-off
+     - +5.774 ns
+     -
+     - +4.324 ns
+   * - clk skew among registers, slow (bound)
+     - 0.298 ns (0.35)
+     - 0.275 ns (0.35)
+     - 0.282 ns (0.33), sign-off 0.284 ns
+   * - hold cells, and on paths under 0.5 ns of setup slack
+     - 1,116, none
+     - 1,124, none
+     - 1,542, none (least setup slack through one 0.811 ns)
+   * - global-route WNS against sign-off's (limit 150 ps)
+     - 5 ps
+     - 274 ps (run e2)
+     - 1 ps
+   * - global-route RC correlation, wire (target 90%)
+     - 57.6%
+     - 54.1%
+     - 52.7%
+   * - synthesized cells, placed cells, cell area
+     - 38,360, 48,563, 916,807 um2
+     - 39,267, 49,379, 943,187 um2
+     - 39,504, 52,309, 974,926 um2
+   * - power on the workload, typical corner
+     - 32.4 mW at 133 MHz
+     - 34.5 mW at 133 MHz
+     - 39.4 mW at 150 MHz (clock tree 10.4 mW)
+   * - static IR drop, worst rail
+     - 0.114%
+     - 0.118%
+     - 0.788% (VSS, 9.46 mV)
+   * - longest scan chain
+     - 1,126
+     - 1,193
+     - 1,164
+
+The power figures are sign-off's, at the typical corner with the workload's activity, and estimates,
+since the macros enter through their Liberty tables. The grade draws 14% more than release 1.1 for
+12.5% more clock. Its worst IR drop sits on the VSS rails of the two bottom rows in the gap of macro
+row L0 (x = 600 to 630 um), where the grade places the memory test's start synchronizer and address
+register beside the south test pins. It is within the 3% limit, and the cause of the higher figure
+against release 1.1 was not looked into further.
+
+The sign-off run of run g3 ended::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        4 of 4 items passed
+    FAIL  bench        15 of 16 items passed
+    SIGNOFF FAIL bsu150 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim
+
+The bench's ``band_change`` run and the groups that repeat it (coverage, mutants, gate-level
+simulation) stand in ``signoff/pending`` since that run, so the same result now ends SIGNOFF OPEN.
+
+The bench at 6.667 ns
+---------------------
+
+Sign-off runs the bench with the first clock's period. At 6.667 ns the ``band_change`` run fails on
+seeds 1, 2 and 5. Its second frame-follow trial issues ``FRAME_REQ`` 524 cycles before the commit of a
+measurement solution, a lead set for the write delay at 7.5 ns. At 6.667 ns, ``hclk`` is almost exactly
+three core cycles, the write lands 13 cycles after its issue instead of 10, and the first frame's last
+word leaves one cycle before the solution arrives. The pending request and the solution then meet
+while no frame is in flight and start one frame, as the interface specification requires, where the
+trial expects a second frame to start and be aborted. The trial then waits for the next trial's frame,
+and the next trial runs late and waits for a frame that nothing requests. The design was traced cycle
+by cycle through both trials: it held the request, started one frame with the new solution, ended
+every frame with ``wt_last`` and never stopped with a frame open. The same trial fails at 7.5 ns when
+its request is moved two or three cycles later, and six of ten seeds at 7.5 ns were one cycle from it,
+so the release bench is exposed too. The bench is locked, so the run stays as it is.
+``make band-load-check-150-ratio`` runs every bench run at 6.667 ns and passes only while exactly
+those three runs fail with that message and the bank load check passes in all fifteen.
+
+The bank load check
+-------------------
+
+``tb/bsu_band_load_check.sv`` is bound into the design beside the locked bench. It checks that the
+band registers take each landed write in the next cycle, that the bank of the new frame's parity holds
+in cycle s + 2 the settings landed up to the start cycle s, and that a bank changes only at the end of
+cycle s + 1 of a start of its own parity. ``make band-load-check`` runs it with every bench run that
+starts frames and ``band_change`` on seeds 1 to 5 (4,184 bank loads, 1,692 of them changing a known
+value, writes landing in s 25 times and in s + 1 17 times). ``make band-load-check-bad`` applies
+``tests/band_load/late_odd_bank.patch``, an odd bank loading one cycle late, and expects the check to
+fail. It failed in all fifteen runs, naming the odd bank, while the bench itself printed BENCH PASS.
+On release 1.2's sources it passes as on release 1.1's (``make band-load-check-150``).
+
+Release 1.0 and 1.1 unchanged
+-----------------------------
+
+The flow scripts now take a grade's settings from the environment and read the same files as before
+when none is given. Both release DEFs were rebuilt in-tree with the changed scripts and are identical
+to those of run e2, whose DEFs equal runs r1 and e1.
+
+Unmet and unchecked
+-------------------
+
+- The bench's ``band_change`` run at 6.667 ns, and with it coverage, mutants and gate-level
+  simulation of the grade (``signoff/pending``). Coverage and mutants of the same RTL and bench at
+  7.5 ns are those of release 1.1.
+- Starting utilization 54.83% (56.32% with the spares) against 53%, and the bands at 66.7% and 66.4%
+  against 65% (``signoff/pending``).
+- The RC correlation, as on both releases.
+- The review's trial placement and run g1 placed the pins anew; no layout with the copied pins was
+  judged against the old ones beyond the frozen check.
+- The even bank is not shown to take a write landing in its start cycle, because the bench lands such
+  writes only in odd frames.
+- Only one placement seed was used for each run.
