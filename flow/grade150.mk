@@ -159,4 +159,27 @@ grade-spare-list: grade-spares
 	} > doc/spares150.rst
 	test "$$(grep -c '^   \* - spare_' doc/spares150.rst)" -gt 0
 
+# the global-route estimate of release 1.0 end by end against sign-off's
+# extraction, nominal and with the slow corner's capacitance, which gave the
+# grade's global-route margin (run record Release 1.2); needs the release's
+# sign-off run
+ESTIMATE_STUDY := build/estimate_study
+RELEASE_SLOW_SPEF := build/signoff/bsu/parasitics/slow_1p08V_125C.spef
+study_layout = BUILD_DIR=$(BUILD_DIR) FLOW_THREADS=4 $(LAYOUT_TOOL) -exit -no_init -threads 4
+.PHONY: grade-estimate-study
+grade-estimate-study: $(FINAL) $(BUILD_DIR)/route_global.odb $(RELEASE_SLOW_SPEF)
+	rm -rf $(ESTIMATE_STUDY)
+	mkdir -p $(ESTIMATE_STUDY)
+	BIAS_SIDE=estimate BIAS_OUT=$(ESTIMATE_STUDY)/base $(study_layout) -log $(ESTIMATE_STUDY)/base.log flow/estimate_bias.tcl > /dev/null
+	BIAS_SIDE=estimate BIAS_CAP_SCALE=1.12 BIAS_OUT=$(ESTIMATE_STUDY)/scaled $(study_layout) -log $(ESTIMATE_STUDY)/scaled.log \
+		flow/estimate_bias.tcl > /dev/null
+	for side in signoff:$(BUILD_DIR)/final/bsu_final.odb:$(RELEASE_SLOW_SPEF) \
+		base:$(BUILD_DIR)/route_global.odb:$(ESTIMATE_STUDY)/base_slow.spef \
+		scaled:$(BUILD_DIR)/route_global.odb:$(ESTIMATE_STUDY)/scaled_slow.spef; do \
+		IFS=: read name database parasitics <<< "$$side"; \
+		BIAS_SIDE=time BIAS_CORNER=slow BIAS_DB=$$database BIAS_SPEF=$$parasitics BIAS_OUT=$(ESTIMATE_STUDY)/$$name \
+		$(study_layout) -log $(ESTIMATE_STUDY)/time_$$name.log flow/estimate_bias.tcl > /dev/null || exit 1; done
+	$(PYTHON_EXE) flow/estimate_bias.py endpoints --estimate $(ESTIMATE_STUDY)/base.endpoints $(ESTIMATE_STUDY)/scaled.endpoints \
+		--extracted $(ESTIMATE_STUDY)/signoff.endpoints | tee $(ESTIMATE_STUDY)/endpoints.txt
+
 endif
