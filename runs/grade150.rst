@@ -55,7 +55,8 @@ The global-route estimate
 
 Release 1.0's twenty worst global-route paths read about 0.4 ns pessimistic against extraction, and
 the run record of release 1.0 found that capacitance gives most of it. The paths were taken again end
-by end on release 1.0's layout (``flow/estimate_bias.py`` and ``flow/estimate_bias.tcl``). The
+by end on release 1.0's layout (``flow/estimate_bias.py`` and ``flow/estimate_bias.tcl``; ``make
+grade-estimate-study`` gives the end-by-end tables). The
 pessimism is a selection. The estimate errs net by net between 0.71 and 1.17 of the slow extraction
 (10th to 90th percentile), following the coupling that global routes cannot see, and the paths that it
 calls worst are those whose loads it overstates (median ratio 1.019 on their nets against 0.904 on all
@@ -68,7 +69,8 @@ Run g2 corrected that bias in the estimate, and the design's worst slack then re
 extraction, as the same scaling had done on release 1.0 (+0.312 against +0.735 ns). Run g3 keeps the
 nominal estimate and corrects the margin, which had come from the forced paths. With the nominal
 estimate, every end of release 1.0 that missed a target once extracted was caught by a margin of
-0.685 ns, so the grade repairs global routes to 0.70 ns (release 0.80 ns).
+0.685 ns (the 12 ends under 1.0 ns once extracted), so the grade repairs global routes to 0.70 ns
+(release 0.80 ns).
 
 Stage margins of run g3
 -----------------------

@@ -12,6 +12,45 @@ of four 24-bit weights per frame. It is one flat IHP SG13G2 block with eight SRA
 *Routed layout of release 1.0: four macro rows with logic bands between them, the west channel and the
 gap in each row, and the keep-out in the north-east corner.*
 
+## Release 1.2
+
+Release 1.2 is a 150 MHz grade of release 1.1 (150 MHz speed grade): the same function, registers
+and bench with `clk` at 6.667 ns, for terminals whose array-control block takes the weight stream at
+150 MHz. It is a new layout from release 1.1's RTL on release 1.1's outline and pins, so the chip
+takes it in place of release 1.1 without a floorplan change, and it carries 119 spare clusters for
+later metal-only fixes. The port budgets keep their values in nanoseconds. The grade is built by the
+release flow in a make of its own (`flow/grade150.mk`, in `build/bsu150`) and signed off as
+`bsu150`.
+
+<img src="runs/grade150_layout_small.png" width="480" alt="routed layout of release 1.2">
+
+RELEASE_1_2_STATUS
+
+| Figure | Release 1.1 (run e1) | Release 1.2 (run g3) |
+|---|---|---|
+| `clk` period | 7.5 ns | 6.667 ns |
+| setup, func, slow, sign-off | +0.734 ns | +0.699 ns |
+| hold, every mode and corner, sign-off | +0.094 ns | +0.077 ns |
+| DRC, LVS, IR drop (limit 3%) | 0, clean, 0.12% | 0, clean, 0.79% |
+| clk skew, slow (bound) | 0.275 ns (0.35) | 0.282 ns (0.33) |
+| hold cells, none under 0.5 ns of setup slack | 1,124 | 1,542 |
+| global-route WNS correlation (150 ps) | 274 ps (missed) | 1 ps |
+| global-route RC correlation (90%) | 54.1% (missed) | 52.7% (missed) |
+| starting utilization (53%) | | 54.83%, 56.32% with spares (missed) |
+| placed density of the logic bands (65%) | | 66.7% and 66.4% (missed) |
+| spare clusters, worst register distance (bound) | | 119, 140.7 um (150 um) |
+| power on the workload, typical corner | 34.5 mW at 133 MHz | 39.4 mW at 150 MHz |
+| frame, tracking latency (512, 320 cycles) | 512, 201 | 512, 198 |
+
+The chip takes the netlist, parasitics, Liberty views, SDC views and GDS again; the abstract is
+unchanged but for each pin's antenna figures, and the pins, outline and power feed are unchanged
+(integration notes, section Release 1.2). The locked bench fails its `band_change` run at 6.667 ns on
+a trial that times a frame request for 7.5 ns; the design was traced through it and keeps the
+interface rules, every other run passes, and the run and the groups that repeat it (coverage,
+mutants, gate-level simulation) stand open in `signoff/pending` (run record Release 1.2). A bank load
+check of the band settings, bound beside the bench, sees a bank that loads one cycle late, which the
+bench passes (`make band-load-check`, `make band-load-check-bad`).
+
 ## Release 1.1
 
 Release 1.1 takes `SCALE_TX`, `SCALE_RX` and `CTRL.BEAM_BAND` once per frame, when the frame starts,
@@ -111,7 +150,7 @@ Known weaknesses:
 - The edge-aligned copy of the core reset still reaches the 101 port registers through up to fifteen
   slew-repair buffers (recovery slack 2.41 ns). A tree for it moved the placement and cost the
   global-route margin, so it was not kept.
-- Setup repair does not take clock gating checks as ends.
+- Setup repair does not take clock gating checks as ends. The release 1.2 flow sizes the cells on the worst path into each gate under the stage margin first; no gate fell under it in run g3.
 - The SRAM wrappers `bsu_sram_256x32` and `bsu_sram_256x64` repeat about 100 lines.
 
 Not checked on the block:
@@ -130,8 +169,8 @@ The project needs the machine's synthesis, layout, simulation and equivalence to
 versions and the step each runs, only in `tools/`), the `signoff` command, which is the project's
 sign-off, Verilator, OpenROAD (pictures), KLayout, Python 3 with NumPy and the KLayout module, Tcl,
 and the IHP SG13G2 kit under `$PDK_ROOT` with the flow platform under `$FLOW_HOME`. Only `SIGNOFF
-PASS` from `signoff run signoff/bsu.toml` (release 1.0) and `signoff run signoff/bsu_band_eco.toml`
-(release 1.1) counts as signed off.
+PASS` from `signoff run signoff/bsu.toml` (release 1.0), `signoff run signoff/bsu_band_eco.toml`
+(release 1.1) and `signoff run signoff/bsu150.toml` (release 1.2) counts as signed off.
 
 ## Use
 
@@ -146,9 +185,13 @@ PASS` from `signoff run signoff/bsu.toml` (release 1.0) and `signoff run signoff
 | `make views check-views` | the hand-off views, and each read back |
 | `make defaults` | cell lists, layer RC, tracks and stage margins for the blocks that follow |
 | `make figures compare-paths` | the project's own figures of the layout |
-| `make signoff` | every stage to GDS, views, defaults, the whole sign-off run and the project's checks, for release 1.0 and then the release 1.1 ECO |
+| `make signoff` | every stage to GDS, views, defaults, the whole sign-off runs and the project's checks, for release 1.0, the release 1.1 ECO and the release 1.2 grade |
 | `make band-eco eco-finish eco-gds` | the release 1.1 ECO on the release 1.0 layout, in `build/eco/` |
 | `make eco-figures eco-scan-check eco-x-check eco-paths` | the project's checks and worst paths of the ECO layout |
+| `make eco-clock-compare` | the ECO's worst global-route launch clock, stage by stage, against release 1.0's |
+| `make grade-gds grade-design` | the release 1.2 grade to its GDS and sign-off design file, in `build/bsu150/` |
+| `make grade-figures grade-spares test-grade-spares grade-scan-check grade-x-check` | the project's checks of the grade, the spare distance and its bad case |
+| `make band-load-check band-load-check-bad band-load-check-150 band-load-check-150-ratio` | the bank load check on release 1.1, on a late odd bank, on release 1.2, and at the grade's clock ratio |
 
 `build/` may be a link to a larger disk. A stage is redone when the content of its inputs changes.
 
@@ -157,12 +200,13 @@ PASS` from `signoff run signoff/bsu.toml` (release 1.0) and `signoff run signoff
 | Folder | Content |
 |---|---|
 | `eco/` | the release 1.1 RTL and bench changes, as patches on the released sources |
-| `doc/` | specification (`plan.rst`), interface (`interface.rst`), band change (`band_change.rst`), attitude engine (`engine.rst`), integration notes, flow defaults, design review, verification plan |
+| `tests/band_load/` | the bank load check's runner, make rules and its bad RTL patch |
+| `doc/` | specification (`plan.rst`), interface (`interface.rst`), band change (`band_change.rst`), 150 MHz grade (`speed_grade.rst`), attitude engine (`engine.rst`), integration notes, flow defaults, design review, verification plan |
 | `rtl/` | SystemVerilog, one module per file; `bsu.sv` is the top |
 | `model/` | bit-exact reference model of the engine and the lanes, program assembler, filter test |
 | `tb/` | self-checking top-level testbench |
 | `tests/` | unit benches and the inputs of the project's own checks (`tests/cases/`) |
-| `constraints/` | SDC for the functional and scan-shift modes |
+| `constraints/` | SDC for the functional and scan-shift modes, `bsu150_*.sdc` for the 150 MHz grade |
 | `flow/` | technology set-up, floorplan, grid, scan, placement and later stages, each a Tcl stage, with the figure scripts and the views |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | sign-off configuration and the specification's locked limits |
