@@ -259,8 +259,18 @@ Release 1.0 and 1.1 unchanged
 -----------------------------
 
 The flow scripts now take a grade's settings from the environment and read the same files as before
-when none is given. Both release DEFs were rebuilt in-tree with the changed scripts and are identical
-to those of run e2, whose DEFs equal runs r1 and e1.
+when none is given. Run g4 is ``make signoff`` from a clean checkout of commit 07c682e (39 minutes).
+It rebuilt releases 1.0 and 1.1 with the changed scripts, and both final DEFs are identical to those
+of run e2, whose DEFs equal runs r1 and e1. The grade's final DEF is identical to run g3's. The three
+sign-off runs ended::
+
+    SIGNOFF PASS bsu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bsu-band_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF OPEN bsu150 (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults
+
+The project's checks after them passed but for the RC correlation of all three layouts and the
+global-route WNS correlation of release 1.1, which stand in ``signoff/pending``, so ``make signoff``
+ended with an error after running everything.
 
 Unmet and unchecked
 -------------------

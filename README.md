@@ -24,7 +24,16 @@ release flow in a make of its own (`flow/grade150.mk`, in `build/bsu150`) and si
 
 <img src="runs/grade150_layout_small.png" width="480" alt="routed layout of release 1.2">
 
-RELEASE_1_2_STATUS
+Release 1.2 is commit 07c682e. `make signoff` from a clean checkout of it (run g4, 39 minutes, the
+three layouts built two at a time and the three sign-off runs side by side) gave **SIGNOFF PASS** for
+`bsu` (30 passed) and `bsu-band_eco` (31 passed), and **SIGNOFF OPEN** for `bsu150` (27 passed, the
+record of run g3 included). **Release 1.2 is therefore not signed off**: the locked bench's
+`band_change` run fails at 6.667 ns, and with it the coverage, mutant and gate-level groups, which
+repeat the bench, stand open in `signoff/pending`. Every other group passed, setup and hold, DRC,
+LVS, IR drop, the frozen pins and outline and the goals included. The final DEFs of releases 1.0 and
+1.1 are identical to those of run e2 and so of runs r1 and e1, and the grade's to the in-tree run g3.
+The project's own scripts passed on the grade except the RC correlation, and the starting utilization
+and the band densities miss their targets on the frozen outline (`signoff/pending`).
 
 | Figure | Release 1.1 (run e1) | Release 1.2 (run g3) |
 |---|---|---|
