@@ -161,7 +161,7 @@ a full tile is at most 117 um from its own tile's cluster. The rest of the bound
 off centre by a macro, tiles between the macro rows with no room for a cluster, and the spread of a
 cluster's cells by legalization.
 
-A cluster takes 192 um2, and the 128 clusters 1.3% of the core outside the macros and the keep-out.
+A cluster takes 192 um2, and the 119 clusters of the layout 1.5% of the core outside the macros and the keep-out.
 Release 1.1's function already fills the frozen outline to a starting utilization of 54.8%, above the
 53% from which the outline was set, and with the spares the two logic bands between the macro rows
 are placed above the 65% that the specification holds each region to. Both are listed as misses of
