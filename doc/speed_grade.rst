@@ -96,11 +96,12 @@ that the estimate calls worst are those whose loads it overstates, and the same 
 final layout miss that another path to the same end becomes the worst. End by end, the estimate is
 optimistic instead, because sign-off takes the slow corner's capacitance 12% above the kit's nominal
 rules while the estimate from the rules is nominal at both corners. Setup-critical ends of release
-1.0 read 0.21 to 0.28 ns better at global route than once extracted. The grade estimates global
-routes from a copy of the rules with both capacitance columns scaled by 1.12 (the resistance tables
-are kept), which brings that difference to between -0.09 and +0.01 ns. With that estimate a margin of
-0.45 ns caught every end of release 1.0 that missed a target once extracted, against 0.685 ns with
-the nominal estimate, so the grade repairs global routes to 0.45 ns.
+1.0 read 0.21 to 0.28 ns better at global route than once extracted. Scaling the estimate's
+capacitance by 1.12 removes that bias end by end, but the worst ends, whose loads the estimate
+overstates, then read 0.4 ns below extraction, and the global-route WNS no longer correlates (run
+record Release 1.2). The grade therefore keeps the nominal estimate and takes its margin end by end
+instead of from the forced paths. A margin of 0.685 ns caught every end of release 1.0 that missed
+1.0 ns of slack once extracted, so the grade repairs global routes to 0.70 ns.
 
 Scan shift runs at 40 ns in both grades. The chains are stitched again by location on the new
 placement, so their lengths and the shift paths are new, and shift hold and the shift simulation are
