@@ -11,8 +11,8 @@ proc stronger_cell {master_name} {
   if {![regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} $master_name -> base drive]} { return "" }
   foreach next {2 4 8} {
     if {$next <= $drive} continue
-    set candidate [[ord::get_db] findMaster ${base}_$next]
-    if {$candidate ne "NULL" && ${base}_$next ni $::dont_use && ${base}_$next ni $::repair_dont_use} { return ${base}_$next }
+    set name ${base}_$next
+    if {[[ord::get_db] findMaster $name] ne "NULL" && $name ni $::dont_use && $name ni $::repair_dont_use} { return $name }
   }
   return ""
 }
