@@ -60,7 +60,7 @@ signoff:
 	tail -n 3 build/signoff_bsu.log build/signoff_bsu_band_eco.log build/signoff_bsu150.log; \
 	$(MAKE) -k figures compare-paths check-views scan-check x-check || status=1; \
 	$(MAKE) -k eco-figures eco-scan-check eco-x-check || status=1; \
-	$(MAKE) -k grade-figures grade-spares test-grade-spares grade-scan-check grade-x-check \
+	$(MAKE) -k grade-figures grade-spares test-grade-spares grade-gating-trial grade-scan-check grade-x-check \
 		band-load-check band-load-check-bad band-load-check-150 band-load-check-150-ratio || status=1; \
 	exit $$status
 

@@ -182,4 +182,10 @@ grade-estimate-study: $(FINAL) $(BUILD_DIR)/route_global.odb $(RELEASE_SLOW_SPEF
 	$(PYTHON_EXE) flow/estimate_bias.py endpoints --estimate $(ESTIMATE_STUDY)/base.endpoints $(ESTIMATE_STUDY)/scaled.endpoints \
 		--extracted $(ESTIMATE_STUDY)/signoff.endpoints | tee $(ESTIMATE_STUDY)/endpoints.txt
 
+# the gating-end sizing of flow/repair150.tcl, tried on the grade's clock
+# tree database against a margin above its worst gating slack
+.PHONY: grade-gating-trial
+grade-gating-trial: $(GRADE_FINAL)
+	BUILD_DIR=$(GRADE_BUILD) SDC_NAME=bsu150 $(call measure,flow/gating_trial.tcl,$(GRADE_BUILD)/gating_trial.log,gating trial)
+
 endif

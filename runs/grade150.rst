@@ -46,9 +46,14 @@ Attempts
      - Global route +0.70 ns against +0.699 ns at sign-off (1 ps), 2,860 um2 less repair than g2,
        and every stage over its margin.
 
-No gating end fell under its stage margin in g2 and g3 once the cells ahead of the gates had been
-sized by the general repair (``gating ends: 0 of 0 sizes kept`` in both stage logs), so the gating
-step changed nothing there. No RTL change was needed, since every stage kept its margin.
+No gating end fell under its stage margin in g2 and g3 (``gating ends: 0 of 0 sizes kept`` in both
+stage logs), so the gating step changed nothing there. ``make grade-gating-trial`` tries it on run
+g3's clock tree database against a margin 0.5 ns above the worst gating slack. The first such trial
+stopped in the step's lookup of the stronger cell, an error that runs g2 and g3 had never reached.
+After the fix the trial kept 11 of 13 sizes and moved the worst gating slack from +1.064 to +1.067 ns,
+since the worst gate's path is held by cells that have no stronger size, and the grade's layout
+rebuilt from the fixed step is identical to run g4's. No RTL change was needed, since every stage
+kept its margin.
 
 The global-route estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -159,7 +159,9 @@ Known weaknesses:
 - The edge-aligned copy of the core reset still reaches the 101 port registers through up to fifteen
   slew-repair buffers (recovery slack 2.41 ns). A tree for it moved the placement and cost the
   global-route margin, so it was not kept.
-- Setup repair does not take clock gating checks as ends. The release 1.2 flow sizes the cells on the worst path into each gate under the stage margin first; no gate fell under it in run g3.
+- Setup repair does not take clock gating checks as ends. The release 1.2 flow sizes the cells on the
+  worst path into each gate under the stage margin first. No gate fell under it in run g3, and the
+  step was tried only against a forced margin (`make grade-gating-trial`).
 - The SRAM wrappers `bsu_sram_256x32` and `bsu_sram_256x64` repeat about 100 lines.
 
 Not checked on the block:
