@@ -201,7 +201,7 @@ PASS` from `signoff run signoff/bsu.toml` (release 1.0), `signoff run signoff/bs
 | `make eco-figures eco-scan-check eco-x-check eco-paths` | the project's checks and worst paths of the ECO layout |
 | `make eco-clock-compare` | the ECO's worst global-route launch clock, stage by stage, against release 1.0's |
 | `make grade-gds grade-design` | the release 1.2 grade to its GDS and sign-off design file, in `build/bsu150/` |
-| `make grade-figures grade-spares test-grade-spares grade-scan-check grade-x-check` | the project's checks of the grade, the spare distance and its bad case |
+| `make grade-figures grade-spares test-grade-spares grade-gating-trial grade-scan-check grade-x-check` | the project's checks of the grade, the spare distance and its bad case, the gating-end sizing on a forced margin |
 | `make band-load-check band-load-check-bad band-load-check-150 band-load-check-150-ratio` | the bank load check on release 1.1, on a late odd bank, on release 1.2, and at the grade's clock ratio |
 
 `build/` may be a link to a larger disk. A stage is redone when the content of its inputs changes.
