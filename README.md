@@ -22,8 +22,6 @@ later metal-only fixes. The port budgets keep their values in nanoseconds. The g
 release flow in a make of its own (`flow/grade150.mk`, in `build/bsu150`) and signed off as
 `bsu150`.
 
-<img src="runs/grade150_layout_small.png" width="480" alt="routed layout of release 1.2">
-
 Release 1.2 is commit 07c682e. `make signoff` from a clean checkout of it (run g4, 39 minutes, the
 three layouts built two at a time and the three sign-off runs side by side) gave **SIGNOFF PASS** for
 `bsu` (30 passed) and `bsu-band_eco` (31 passed), and **SIGNOFF OPEN** for `bsu150` (27 passed, the
@@ -33,7 +31,9 @@ repeat the bench, stand open in `signoff/pending`. Every other group passed, set
 LVS, IR drop, the frozen pins and outline and the goals included. The final DEFs of releases 1.0 and
 1.1 are identical to those of run e2 and so of runs r1 and e1, and the grade's to the in-tree run g3.
 The project's own scripts passed on the grade except the RC correlation, and the starting utilization
-and the band densities miss their targets on the frozen outline (`signoff/pending`).
+and the band densities miss their targets on the frozen outline (`signoff/pending`). A later fix
+to the gating-end sizing (commit f2dd55c), which no run had reached, rebuilds the grade's layout
+unchanged (run record Release 1.2).
 
 | Figure | Release 1.1 (run e1) | Release 1.2 (run g3) |
 |---|---|---|
@@ -92,7 +92,8 @@ which stand in `signoff/pending`.
 
 The chip takes the netlist, parasitics, Liberty and GDS again; the abstract, pins, outline and power
 feed are unchanged (integration notes, section Release 1.1). The bench cannot see the landing cycle
-of a write and passes a bank that loads one cycle late, and the collision of a `CTRL` write with the
+of a write and passes a bank that loads one cycle late (the bank load check of release 1.2 sees it),
+and the collision of a `CTRL` write with the
 memory test's clear of `FRAME_EN` and a band write lost in a fabric reset are not driven (design
 review rows E3, E4, E8).
 
