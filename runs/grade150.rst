@@ -130,6 +130,16 @@ worst setup end runs from ``u_regs.frame_req`` through the frame timer's reload 
 ``u_sweep.timer_count[11]`` (+0.699 ns). The worst hold end is the removal check of ``hresetn`` at
 ``u_ahb.irq_enable[0]`` (+0.077 ns), as in release 1.0.
 
+.. image:: grade150_layout_small.png
+   :width: 480
+
+*Routed layout of run g3, on release 1.1's outline, macros and pins.*
+
+.. image:: grade150_density.png
+   :width: 480
+
+*Placement density of run g3; the logic bands between the macro rows are the densest regions.*
+
 Spare cells
 -----------
 
