@@ -5,6 +5,8 @@
 GRADE_BUILD := build/bsu150
 GRADE_SRC := $(GRADE_BUILD)/src
 GRADE_PATCHES := $(sort $(wildcard eco/rtl150*.patch))
+# the grade's bench: release 1.1's, with the frame-follow correction (locked)
+GRADE_BENCH_PATCHES := eco/tb_follow.patch
 GRADE_PIN_SOURCE := build/bsu/floorplan.def
 GRADE_FILES := flow/floorplan150.tcl flow/margins150.tcl flow/place150.tcl flow/spares.tcl flow/repair150.tcl \
 	$(GRADE_PIN_SOURCE)
@@ -23,13 +25,16 @@ ifneq ($(BUILD_DIR),$(GRADE_BUILD))
 
 .PHONY: grade-sources grade-synth grade-place grade-route grade-final grade-gds grade-equiv grade-records
 
-# release 1.1's patched sources, and the grade's own RTL patches on top
+# release 1.1's patched sources (tb/ with eco/tb.patch), the frame-follow
+# correction of the bench, and the grade's own RTL patches on top; the RTL
+# stays release 1.1's while no RTL patch of the grade exists
 grade-sources: $(GRADE_SRC)/applied
-$(GRADE_SRC)/applied: $(ECO_SRC)/applied $(GRADE_PATCHES)
+$(GRADE_SRC)/applied: $(ECO_SRC)/applied $(GRADE_BENCH_PATCHES) $(GRADE_PATCHES)
 	rm -rf $(GRADE_SRC)
 	mkdir -p $(GRADE_SRC)
 	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/design.json $(GRADE_SRC)/
-	for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SRC) < $$patch || exit 1; done
+	for patch in $(GRADE_BENCH_PATCHES) $(GRADE_PATCHES); do \
+		patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(GRADE_SRC) < $$patch || exit 1; done
 	touch $@
 
 # layout stages, each in the grade's make
@@ -62,9 +67,10 @@ grade-records: grade-final
 	+$(grade_make) margins
 
 # design file of the grade, for sign-off
-# The bench runs as released, with clk at the grade's period. There one trial
-# of band_change times its frame request one cycle too late for its own
-# expectation (band-load-check-150-ratio, signoff/pending).
+# The bench is release 1.1's with the frame-follow correction, and runs with
+# clk at the grade's period. Release 1.1's bench, unchanged, is run at that
+# period by band-load-check-150-ratio, where one trial of band_change times
+# its frame request one cycle too late for its own expectation.
 $(GRADE_BUILD)/design.json: $(GRADE_SRC)/applied flow/eco_design.py
 	$(PYTHON_EXE) flow/eco_design.py --design $(GRADE_SRC)/design.json --root $(GRADE_SRC) --out $@ \
 		--clock clk=6.667 --sdc constraints/bsu150_func.sdc
@@ -139,14 +145,11 @@ grade-check-views: $(GRADE_VIEW_FILES) $(ECO_VIEW_FILES)
 		$$(grep -c ANTENNA $(ECO_BUILD)/views/bsu.lef) in release 1.1, $$(grep -c ANTENNA $(GRADE_BUILD)/views/bsu.lef) in the grade, \
 		$$(diff <(grep ANTENNA $(ECO_BUILD)/views/bsu.lef) <(grep ANTENNA $(GRADE_BUILD)/views/bsu.lef) | grep -c '^>') differing"
 
-# continuous integration of the grade: lock and design, and the bench only
-# where the grade's RTL differs from release 1.1's, whose bench CI runs
+# continuous integration of the grade: lock, design and bench, since the
+# grade's bench carries the frame-follow correction that release 1.1's lacks
 .PHONY: grade-ci
 grade-ci: $(GRADE_BUILD)/design.json
-	signoff run signoff/bsu150.toml --only lock,design --out build/ci/grade
-	if diff -r $(ECO_SRC)/rtl $(GRADE_SRC)/rtl > /dev/null; then \
-		echo "the grade's RTL equals release 1.1's, whose bench ran in the release 1.1 step"; \
-	else signoff run signoff/bsu150.toml --only bench --out build/ci/grade_bench; fi
+	signoff run signoff/bsu150.toml --only lock,design,bench --out build/ci/grade
 
 # list of the spare clusters for the integration notes, written from the
 # spare report of the final layout

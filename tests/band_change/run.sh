@@ -2,7 +2,7 @@
 # usage, from the project root, with the simulator command in SIMULATE:
 #   tests/band_change/run.sh OUT_DIR
 # BAND_CHANGE_SOURCES names the patched copy of release 1.1 (build/eco/src), BAND_CHANGE_PATCH the bench
-# changes to apply to it in turn (tests/band_change/lead.patch).
+# changes to apply to it in turn (eco/tb_follow.patch, the frame-follow correction of the grade's bench).
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -14,7 +14,7 @@ fail() {
 [ $# -eq 1 ] || fail "usage: tests/band_change/run.sh OUT_DIR"
 out=${1%/}
 sources=${BAND_CHANGE_SOURCES:-build/eco/src}
-read -r -a changes <<< "${BAND_CHANGE_PATCH:-tests/band_change/lead.patch}"
+read -r -a changes <<< "${BAND_CHANGE_PATCH:-eco/tb_follow.patch}"
 [ -n "${SIMULATE:-}" ] || fail "SIMULATE is not set"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 read -r -a simulate <<< "$SIMULATE"
