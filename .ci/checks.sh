@@ -44,7 +44,8 @@ step bench make bench
 step eco_sources make eco-sources eco-design
 step eco_signoff signoff run signoff/bsu_band_eco.toml --only lock,design,bench --out build/ci/eco
 
-# release 1.2: lock and design of the 150 MHz grade, and the bank load check with its bad copy
+# release 1.2: lock, design and bench of the 150 MHz grade (release 1.1's bench with the frame-follow
+# correction), the bank load check with its bad copy, and the correction's band_change trials with a bad end
 step grade make grade-ci
 step band_load make band-load-check band-load-check-bad
 step band_change make band-change-lead band-change-lead-bad

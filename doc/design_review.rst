@@ -346,17 +346,19 @@ trial placement of the grade.
        1.1's ratio of fabric to core clock.
      - minor
      - The grade's design file gives ``clk`` 6.667 ns, so sign-off runs the bench at the grade's ratio.
-       At that period the bench's ``band_change`` run fails on seeds 1, 2, 5, 8 and 10 of the first
-       ten, because one trial times its frame request for the write delay at 7.5 ns and then expects
-       an abort that the interface rules do not call for. The design was traced cycle by cycle through
-       the failing trials and does what the specification requires, with no hang. The bench is
-       locked, so the run and the groups that repeat it stay open, and the miss is held as it stands by
-       a target of its own. A change to the trial that places the frame's end by a stall is kept apart
-       as a proposal.
-     - sign-off group bench of ``bsu150`` (open); ``make band-load-check-150-ratio`` (every bench run
-       at 6.667 ns, failing only as described, with the bank load check passing in all 15);
-       ``make band-change-lead``, ``make band-change-lead-bad`` and ``make grade-bench-proposal`` for
-       the proposed change
+       At that period release 1.1's bench fails its ``band_change`` run on seeds 1, 2, 5, 8 and 10 of
+       the first ten, because one trial times its frame request for the write delay at 7.5 ns and
+       then expects an abort that the interface rules do not call for; six of ten seeds at 7.5 ns sit
+       one cycle from the same boundary, so that bench is tied to its clock ratio. The design was
+       traced cycle by cycle through the failing trials and does what the specification requires,
+       with no hang. The grade is judged by release 1.1's bench with the locked frame-follow
+       correction (``eco/tb_follow.patch``), which places the first frame's end by a stall at any
+       clock ratio and checks that end. Release 1.1's bench at 6.667 ns is held as it fails by a
+       target of its own.
+     - sign-off groups bench, coverage, mutants and gatesim of ``bsu150`` (run g8);
+       ``make band-change-lead`` and ``make band-change-lead-bad`` (the correction on ten seeds at
+       both periods, and its end check on a bad end); ``make band-load-check-150-ratio`` (release
+       1.1's bench at 6.667 ns, failing only as described, with the bank load check passing in all 15)
    * - G11
      - The chains are stitched again on the new placement, so the shift paths and their hold are new.
      - minor

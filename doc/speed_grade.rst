@@ -2,8 +2,9 @@
 ===================
 
 Release 1.2 is a speed grade of release 1.1 whose core clock ``clk`` runs at 150 MHz (6.667 ns), for
-terminals whose array-control block takes the weight stream at that rate. Its function, registers,
-bench and programs are those of release 1.1. It is a new layout from release 1.1's RTL on release
+terminals whose array-control block takes the weight stream at that rate. Its function, registers
+and programs are those of release 1.1, and its bench is release 1.1's with a correction of one trial
+for the clock ratio (section Stage margins). It is a new layout from release 1.1's RTL on release
 1.1's outline and pins, so that the chip takes it in place of release 1.1 without a floorplan change.
 It is a new set of base layers and therefore carries spare cells, so that later fixes can be made in
 the metal layers alone. Its sign-off level is ``bsu150``.
@@ -109,21 +110,26 @@ checked again on the grade. Shift mode holds ``rst_n`` and ``hresetn`` released 
 
 The frame and tracking latency keep their limits in core cycles (512 cycles for a frame, 320 cycles from
 a monopulse sample to the first corrected weight), which at 150 MHz are 3.41 us and 2.13 us. Both are
-measured by the bench, which runs unchanged with ``clk`` at 6.667 ns and ``hclk`` at 20 ns. At that
-ratio one trial of its ``band_change`` run fails. The trial issues a frame request a fixed 524 cycles
-ahead of a measurement solution, a lead that allows for the write's delay into the core domain at
-7.5 ns. At 6.667 ns the write can land up to three cycles later, the first frame's last word then
-leaves one cycle before the solution arrives, and the pending request and the solution start a single
-frame, as the interface specification requires for events that meet while no frame is in flight. The
-trial expected a second frame to start and be aborted, and reports an error. This happens on seeds 1,
-2, 5, 8 and 10 of the first ten, and every other run passes at 6.667 ns.
+measured by the grade's bench with ``clk`` at 6.667 ns and ``hclk`` at 20 ns. The grade's bench is
+release 1.1's (``tb/`` with ``eco/tb.patch``) with the frame-follow correction ``eco/tb_follow.patch``
+applied after it. Both patches are locked, and the correction changes only the frame-follow trials
+of the ``band_change`` run.
 
-A change to that trial is kept apart from the locked bench (``tests/band_change/lead.patch``). It
-issues the request 640 cycles ahead, reads the first frame's real first word, and holds ``wt_ready``
-low inside that frame for exactly the cycles that end it where the trial intends, 2 and 4 cycles
-before the solution. The trial then checks that end, that the frame ended with ``wt_last`` and that
-one frame was aborted. The grade is signed off only with the bench as locked, so the change stands
-as a proposal until the bench is released with it.
+Release 1.1's bench is tied to its clock ratio. Its frame-follow trial issues a frame request a fixed
+524 cycles ahead of a measurement solution, a lead that allows for the write's delay into the core
+domain at 7.5 ns. At 6.667 ns the write can land up to three cycles later, the first frame's last
+word then leaves one cycle before the solution arrives, and the pending request and the solution
+start a single frame, as the interface specification requires for events that meet while no frame
+is in flight. The trial expected a second frame to start and be aborted, and reports an error. This
+happens on seeds 1, 2, 5, 8 and 10 of the first ten at 6.667 ns, and six of ten seeds at 7.5 ns are
+one cycle from the same boundary.
+
+The correction issues the request 640 cycles ahead, reads the first frame's real first word, and
+holds ``wt_ready`` low inside that frame for exactly the cycles that end it where the trial intends,
+2 and 4 cycles before the solution, at any ratio of ``hclk`` to ``clk``. The trial then checks that
+end, that the frame ended with ``wt_last`` and that one frame was aborted, as well as the band
+settings that the solution's frame uses. The grade is judged by that bench; releases 1.0 and 1.1
+keep their own.
 
 Every register field counted in core cycles keeps its count, so its time scales with the clock. The
 regeneration period ``REGEN`` is stored as at most 2,666 cycles, which is 17.8 us at 150 MHz against

@@ -646,24 +646,31 @@ The bench lands a write in the start cycle only in odd frames, so an even bank t
 held in cycle s - 1 instead of s passes the check. An error of the load cycle is caught for both
 parities, because ``band_change`` changes the even bank at every load.
 
-At the 150 MHz grade's clock the second frame-follow trial of ``band_change`` issues its frame request
-for the write delay at 7.5 ns. With ``hclk`` at almost exactly three core cycles the write lands
-13 cycles after its issue instead of 10, the first frame's last word leaves one cycle before the
-measurement solution, and the pending request and the solution start one frame, as the interface
-specification requires for events that meet while no frame is in flight. The trial expects a second
-frame to start and be aborted, reports the abort as missing, and the next trial then runs late. The
-design was traced cycle by cycle through both trials and kept every rule. Six of ten seeds at 7.5 ns
-were one cycle from the same outcome, so the trial is fragile at the release clock too.
+Release 1.2 bench
+~~~~~~~~~~~~~~~~~
 
-Over seeds 1 to 10 the trial fails at 6.667 ns on seeds 1, 2, 5, 8 and 10. A change to the trial,
-kept apart from the locked bench as ``tests/band_change/lead.patch``, places the end of the first
-frame by a stall instead of by the request's lead. The request goes out 640 cycles ahead of the
-solution, and once the frame's first word is seen ``wt_ready`` is held low from its sixteenth word for
-exactly the cycles that end it 2 cycles (first trial) and 4 cycles (second trial) before the solution,
-as the original lead of 524 cycles meant to. A lead derived from an observed write delay would not
-serve, because that delay moves with the phase of ``hclk`` from one write to the next. The trial then
-requires the frame's end to fall 1 to 6 cycles before the solution, the frame to end with ``wt_last``,
-and exactly one frame to be aborted.
+At the 150 MHz grade's clock the second frame-follow trial of release 1.1's ``band_change`` run
+issues its frame request for the write delay at 7.5 ns. With ``hclk`` at almost exactly three core
+cycles the write lands 13 cycles after its issue instead of 10, the first frame's last word leaves one
+cycle before the measurement solution, and the pending request and the solution start one frame, as
+the interface specification requires for events that meet while no frame is in flight. The trial
+expects a second frame to start and be aborted, reports the abort as missing, and the next trial then
+runs late. The design was traced cycle by cycle through both trials and kept every rule. Over seeds 1
+to 10 the trial fails at 6.667 ns on seeds 1, 2, 5, 8 and 10, and six of ten seeds at 7.5 ns were one
+cycle from the same boundary, so release 1.1's bench is tied to its clock ratio.
+
+The grade's bench is release 1.1's with the frame-follow correction ``eco/tb_follow.patch`` applied
+after ``eco/tb.patch``; both are locked, and make builds the result into the grade's sources in
+``build/bsu150/src``. The correction places the end of the first frame by a stall instead of by the
+request's lead. The request goes out 640 cycles ahead of the solution, and once the frame's first
+word is seen ``wt_ready`` is held low from its sixteenth word for exactly the cycles that end it 2
+cycles (first trial) and 4 cycles (second trial) before the solution, as the original lead of 524
+cycles meant to. A lead derived from an observed write delay would not serve, because that delay moves
+with the phase of ``hclk`` from one write to the next. The trial then requires the frame's end to fall
+1 to 6 cycles before the solution, the frame to end with ``wt_last``, and exactly one frame to be
+aborted, and it keeps the check of the band settings that the solution's frame uses. Sign-off
+(``bsu150``) runs the whole bench so built at 6.667 ns, with coverage, mutants and gate-level
+simulation; releases 1.0 and 1.1 keep their own benches.
 
 .. list-table::
    :header-rows: 1
@@ -671,20 +678,26 @@ and exactly one frame to be aborted.
 
    * - Target
      - Result
-   * - ``make band-change-lead`` (seeds 1 to 10 at 6.667 and 7.5 ns, the simulator)
+   * - ``make band-change-lead`` (release 1.1's sources with the correction, seeds 1 to 10 at 6.667
+       and 7.5 ns, the simulator)
      - all 20 pass, the first frame ending 2 and 4 cycles before the solution after stalls of 111 to
-       115 cycles; without the change seeds 1, 2, 5, 8 and 10 fail at 6.667 ns
-   * - ``make band-change-lead-bad`` (the same change set to end the frame 2 cycles after the solution)
+       115 cycles; without the correction seeds 1, 2, 5, 8 and 10 fail at 6.667 ns
+   * - ``make band-change-lead-bad`` (``tests/band_change/end_after_commit.patch`` on top of the
+       correction, ending the frame 2 cycles after the solution)
      - all 20 runs fail on the trial's end check, where the original abort count alone would have
        passed them, since the solution then aborts the first frame instead of the second
-   * - ``make grade-bench-proposal`` (sign-off's function groups on the grade with the change)
-     - see the run record of release 1.2, section Bench change
+   * - ``make band-load-check-150-ratio`` (release 1.1's bench on the grade's RTL at 6.667 ns)
+     - passes only while ``band_change`` fails on seeds 1, 2 and 5 with the missing abort, and the
+       bank load check passes in all 15 runs
+   * - sign-off of ``bsu150`` (the grade's bench, whole, at 6.667 ns)
+     - see the run record of release 1.2, section Run g8
 
 The end check counts the frame's words still to send at the solution and relies on the bench's
 pipeline depth of 14 cycles from frame start to first word, so a change of that depth makes it fail,
 not pass. The window of 1 to 6 cycles was chosen from the runs. An end 1 cycle after the solution merges
 the two frames and 2 cycles after aborts the first, and where a longer lead stops serving the trial
-was not measured. Only ``band_change`` was run with the change.
+was not measured. In the project's own simulator only ``band_change`` was run with the correction;
+the whole bench with it runs in sign-off.
 
 Mutants
 -------

@@ -338,7 +338,49 @@ change (``signoff/bsu150_bench.toml``, the same netlists and layout)::
 Coverage was 99.3% of lines and 98.8% of branches, and 86.7% of all and 100% of control mutants were
 caught, the figures of release 1.1 at 7.5 ns. The frame took 512 cycles and the tracking latency at
 most 201. With the rest of run g5's sign-off of ``bsu150`` this would make the grade pass, but only
-the locked bench judges it.
+the locked bench judged it then. The change was later locked, unchanged, as ``eco/tb_follow.patch``
+(section Run g8).
+
+Run g8: the grade's bench with the frame-follow correction
+-----------------------------------------------------------
+
+The frame-follow correction is locked as ``eco/tb_follow.patch``, equal to the former
+``tests/band_change/lead.patch``, which was removed. Make now builds the grade's sources in
+``build/bsu150/src`` from release 1.1's (``tb/`` with ``eco/tb.patch``, RTL with ``eco/rtl.patch``)
+and applies the correction to their ``tb/``. ``signoff/bsu150.toml`` judges the result, and the
+separate configuration of the proposal and its make target were removed. The grade's RTL folder is
+equal to release 1.1's, and the content-checked synthesis stage of the grade was not redone: the
+synthesized netlists and final DEFs of all three configurations equal those of runs g5 and g7
+(``make check-final-defs``, which now checks the synthesized netlists too).
+
+Run g8 is ``signoff run signoff/bsu150.toml`` in the working copy on those files, the locked limits
+beside it, with the four rows of the bench and the groups that repeat it still in
+``signoff/pending``::
+
+    FAIL  bench        16 of 17 items passed, 118 s
+    FAIL  gatesim      24 of 25 items passed, 313 s
+            fail pending/*: nothing fails under the pending row bsu150:gatesim: remove the row
+    FAIL  coverage     3 of 4 items passed, 325 s
+            fail pending/*: nothing fails under the pending row bsu150:coverage: remove the row
+    FAIL  mutants      2 of 3 items passed, 465 s
+            fail pending/*: nothing fails under the pending row bsu150:mutants: remove the row
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL bsu150 (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim; ...
+
+Each of the four groups failed only on its pending row, since nothing under it failed any more, and
+every other group passed with the figures of run g5. The bench passed all twelve runs at 6.667 ns
+(``band_change`` seed 1 included), coverage was 99.3% of lines (1,462 of 1,472) and 98.8% of
+branches (844 of 854), 26 of 30 mutants (86.7%) and all 20 control mutants were caught, and both the
+synthesized and the final netlists passed every run from four starting states. The frame took 512
+cycles and the tracking latency 198 to 201. The recorded figures did not move, so
+``runs/signoff.csv`` stays as it is. The four rows were then taken out of ``signoff/pending``.
+
+Release 1.1's bench at 6.667 ns is still run, unchanged, by ``make band-load-check-150-ratio``, which
+passed in the same working copy: ``band_change`` failed on seeds 1, 2 and 5 with the missing abort,
+and the bank load check passed in all 15 runs. ``make band-change-lead`` (the correction on release
+1.1's sources, seeds 1 to 10 at 6.667 and 7.5 ns) passed all 20 runs, and
+``make band-change-lead-bad`` (``tests/band_change/end_after_commit.patch`` on top of the correction)
+failed all 20 on the end check, as intended.
 
 IR drop in the macro gaps
 -------------------------

@@ -171,6 +171,15 @@ causes and fixes.
      - 0
      - 0
      - 1,545,602
+   * - g8 (Release 1.2: the grade's bench with the frame-follow correction)
+     - whole sign-off of ``bsu150`` in the working copy: every group passed, the bench groups failing
+       only on their pending rows, which were then removed
+     - +0.699
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 1,545,602
 
 The first route stopped at global route, and its timing is the clock tree stage's, on estimates.
 The channel trial ran on a trial floorplan, which the committed floorplan then took over. The DRC

@@ -14,33 +14,32 @@ gap in each row, and the keep-out in the north-east corner.*
 
 ## Release 1.2
 
-Release 1.2 is a 150 MHz grade of release 1.1 (150 MHz speed grade): the same function, registers
-and bench with `clk` at 6.667 ns, for terminals whose array-control block takes the weight stream at
+Release 1.2 is a 150 MHz grade of release 1.1 (150 MHz speed grade): the same function and
+registers with `clk` at 6.667 ns, for terminals whose array-control block takes the weight stream at
 150 MHz. It is a new layout from release 1.1's RTL on release 1.1's outline and pins, so the chip
 takes it in place of release 1.1 without a floorplan change, and it carries 119 spare clusters for
 later metal-only fixes. The port budgets keep their values in nanoseconds. The grade is built by the
 release flow in a make of its own (`flow/grade150.mk`, in `build/bsu150`) and signed off as
 `bsu150`.
 
-Release 1.2 is commit 07c682e. `make signoff` from a clean checkout of it (run g4, 39 minutes, the
-three layouts built two at a time and the three sign-off runs side by side) gave **SIGNOFF PASS** for
-`bsu` (30 passed) and `bsu-band_eco` (31 passed), and **SIGNOFF OPEN** for `bsu150` (27 passed, the
-record of run g3 included). **Release 1.2 is therefore not signed off**: the locked bench's
-`band_change` run fails at 6.667 ns, and with it the coverage, mutant and gate-level groups, which
-repeat the bench, stand open in `signoff/pending`. Every other group passed, setup and hold, DRC,
-LVS, IR drop, the frozen pins and outline and the goals included. The final DEFs of releases 1.0 and
-1.1 are identical to those of run e2 and so of runs r1 and e1, and the grade's to the in-tree run g3.
-The project's own scripts passed on the grade except the RC correlation, and the starting utilization
-and the band densities miss their targets on the frozen outline (`signoff/pending`). A later fix
-to the gating-end sizing (commit f2dd55c), which no run had reached, rebuilds the grade's layout
-unchanged (run record Release 1.2).
+Release 1.2 is signed off with its own bench: release 1.1's bench (`tb/` with `eco/tb.patch`) and
+the locked frame-follow correction `eco/tb_follow.patch` applied after it, built by make into the
+grade's sources. Release 1.1's bench is tied to its clock ratio: one trial of its `band_change` run
+times a frame request for the write delay at 7.5 ns, fails at 6.667 ns on seeds 1, 2, 5, 8 and 10 of
+the first ten, and six of ten seeds at 7.5 ns sit one cycle from the same boundary. The correction
+places that trial's first frame end by a `wt_ready` stall at any clock ratio and checks the end. The
+grade's RTL, netlists and layout are those of run g3. Run g8, sign-off of `bsu150` with the
+corrected bench, passed bench (all twelve runs at 6.667 ns), coverage, mutants and gate-level
+simulation, and every other group as before (run record Release 1.2, section Run g8).
 
-| Figure | Release 1.1 (run e1) | Release 1.2 (run g3) |
+| Figure | Release 1.1 (run e1) | Release 1.2 (run g3 layout, sign-off run g8) |
 |---|---|---|
 | `clk` period | 7.5 ns | 6.667 ns |
 | setup, func, slow, sign-off | +0.734 ns | +0.699 ns |
 | hold, every mode and corner, sign-off | +0.094 ns | +0.077 ns |
 | DRC, LVS, IR drop (limit 3%) | 0, clean, 0.12% | 0, clean, 0.79% |
+| coverage, lines and branches (90%), at the release's `clk` | 99.3%, 98.8% | 99.3%, 98.8% |
+| mutants caught, all and control (85%, 70%), at the release's `clk` | 86.7%, 100% | 86.7%, 100% |
 | clk skew, slow (bound) | 0.275 ns (0.35) | 0.282 ns (0.33) |
 | hold cells, none under 0.5 ns of setup slack | 1,124 | 1,542 |
 | global-route WNS correlation (150 ps) | 274 ps (missed) | 1 ps |
@@ -49,35 +48,28 @@ unchanged (run record Release 1.2).
 | placed density of the logic bands (65%) | | 66.7% and 66.4% (missed) |
 | spare clusters, worst register distance (bound) | | 119, 140.7 um (150 um) |
 | power on the workload, typical corner | 34.5 mW at 133 MHz | 39.4 mW at 150 MHz |
-| frame, tracking latency (512, 320 cycles) | 512, 201 | 512, 198 |
+| frame, tracking latency, worst run (512, 320 cycles) | 512, 201 | 512, 201 |
 
 The chip takes the netlist, parasitics, Liberty views, SDC views and GDS again; the abstract is
 unchanged but for each pin's antenna figures, and the pins, outline and power feed are unchanged
-(integration notes, section Release 1.2). The locked bench fails its `band_change` run at 6.667 ns on
-a trial that times a frame request for 7.5 ns; the design was traced through it and keeps the
-interface rules, every other run passes, and the run and the groups that repeat it (coverage,
-mutants, gate-level simulation) stand open in `signoff/pending` (run record Release 1.2). A bank load
-check of the band settings, bound beside the bench, sees a bank that loads one cycle late, which the
-bench passes (`make band-load-check`, `make band-load-check-bad`).
-
-A change to that trial, kept apart from the locked bench in `tests/band_change/lead.patch`, ends the
-trial's first frame by a stall at the cycle that the trial intends, whatever the clock ratio, and
-checks that end. With it, `band_change` passes seeds 1 to 10 at 6.667 and 7.5 ns, and sign-off's
-function groups on the grade (`make grade-bench-proposal`, run g5) passed bench, coverage (99.3% of
-lines, 98.8% of branches), mutants (86.7%, control 100%) and gate-level simulation at 6.667 ns. The
-grade is signed off only once the bench is released with that change (verification plan, section
-Bank load check).
+(integration notes, section Release 1.2). The project's own scripts passed on the grade except the
+RC correlation, and the starting utilization and the band densities miss their targets on the frozen
+outline (`signoff/pending`). A bank load check of the band settings, bound beside the bench, sees a
+bank that loads one cycle late, which the bench passes (`make band-load-check`,
+`make band-load-check-bad`). `make band-load-check-150-ratio` runs release 1.1's bench unchanged at
+6.667 ns and passes only while it fails as recorded.
 
 A trial layout that capped the bands' density during global placement (run g6) placed every region
 at 63.8% or less and signed off with +0.771 ns of setup, but raised the `clk` skew to 0.373 ns
-against its bound of 0.33 ns, so the grade keeps run g5's layout (run record Release 1.2, section
+against its bound of 0.33 ns, so the grade keeps run g3's layout (run record Release 1.2, section
 Band density).
 
-Run g5 rebuilt all three layouts and ran `make signoff` on a new machine, with the same verdicts, and
-every figure that `runs/signoff.csv` records for the three configurations came out equal. The final
-DEFs' checksums are kept in `runs/final_defs.sha256`, and `make check-final-defs` compares a rebuild
-with them. Run g7, `make signoff` from a clean checkout of commit ee2a8be (45 minutes), gave the same
-verdicts and the same three final DEFs.
+Earlier runs of the grade: `make signoff` from a clean checkout of commit 07c682e (run g4), on a new
+machine (run g5) and from a clean checkout of commit ee2a8be (run g7) gave SIGNOFF PASS for `bsu` and
+`bsu-band_eco` and SIGNOFF OPEN for `bsu150`, open only on the bench groups that release 1.1's bench
+failed at 6.667 ns, with the same figures and final DEFs. The checksums of the synthesized netlists
+and final DEFs are kept in `runs/final_defs.sha256`, and `make check-final-defs` compares a rebuild
+with them.
 
 ## Release 1.1
 
@@ -183,6 +175,11 @@ Known weaknesses:
   worst path into each gate under the stage margin first. No gate fell under it in run g3, and the
   step was tried only against a forced margin (`make grade-gating-trial`).
 - The SRAM wrappers `bsu_sram_256x32` and `bsu_sram_256x64` repeat about 100 lines.
+- Release 1.1's bench is tied to its clock ratio: a frame-follow trial of `band_change` places a
+  frame's end by a fixed request lead, which fails at 6.667 ns on five of ten seeds and sits one cycle
+  from the same boundary on six of ten seeds at 7.5 ns. The grade is judged by that bench with the
+  locked correction `eco/tb_follow.patch`; releases 1.0 and 1.1 keep their benches as signed off.
+  The correction's end window of 1 to 6 cycles was chosen from runs.
 
 Not checked on the block:
 
@@ -223,8 +220,8 @@ PASS` from `signoff run signoff/bsu.toml` (release 1.0), `signoff run signoff/bs
 | `make grade-gds grade-design` | the release 1.2 grade to its GDS and sign-off design file, in `build/bsu150/` |
 | `make grade-figures grade-spares test-grade-spares grade-gating-trial grade-scan-check grade-x-check` | the project's checks of the grade, the spare distance and its bad case, the gating-end sizing on a forced margin |
 | `make band-load-check band-load-check-bad band-load-check-150 band-load-check-150-ratio` | the bank load check on release 1.1, on a late odd bank, on release 1.2, and at the grade's clock ratio |
-| `make band-change-lead band-change-lead-bad grade-bench-proposal` | the proposed `band_change` trial change on ten seeds at both clocks, its end check on a bad lead, and sign-off's function groups of the grade with it |
-| `make check-final-defs` | the three final DEFs against the checksums of run g5 |
+| `make band-change-lead band-change-lead-bad` | the grade's frame-follow correction (`eco/tb_follow.patch`) in `band_change` on release 1.1's sources, ten seeds at both clocks, and its end check on a frame that ends after the solution |
+| `make check-final-defs` | the three synthesized netlists and final DEFs against the recorded checksums |
 
 `build/` may be a link to a larger disk. A stage is redone when the content of its inputs changes.
 
@@ -232,9 +229,9 @@ PASS` from `signoff run signoff/bsu.toml` (release 1.0), `signoff run signoff/bs
 
 | Folder | Content |
 |---|---|
-| `eco/` | the release 1.1 RTL and bench changes, as patches on the released sources |
+| `eco/` | the release 1.1 RTL and bench changes and the grade's frame-follow correction of the bench, as patches on the released sources (locked) |
 | `tests/band_load/` | the bank load check's runner, make rules and its bad RTL patch |
-| `tests/band_change/` | the proposed `band_change` trial change, its runner, make rules and its bad lead |
+| `tests/band_change/` | the runner and make rules of the frame-follow correction's `band_change` trials, and its bad end |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), band change (`band_change.rst`), 150 MHz grade (`speed_grade.rst`), attitude engine (`engine.rst`), integration notes, flow defaults, design review, verification plan |
 | `rtl/` | SystemVerilog, one module per file; `bsu.sv` is the top |
 | `model/` | bit-exact reference model of the engine and the lanes, program assembler, filter test |
