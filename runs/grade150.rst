@@ -382,6 +382,37 @@ and the bank load check passed in all 15 runs. ``make band-change-lead`` (the co
 ``make band-change-lead-bad`` (``tests/band_change/end_after_commit.patch`` on top of the correction)
 failed all 20 on the end check, as intended.
 
+Run g9: release 1.2 signed off
+------------------------------
+
+Run g9 is ``make signoff`` from a clean checkout of commit f8ccad6 (38 minutes), with the locked
+limits beside the clone. All three layouts were built again from the committed files, the three
+sign-off runs went side by side, and they ended::
+
+    SIGNOFF PASS bsu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bsu-band_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bsu150: 31 passed; not applicable: rebuilt, levels, faults
+
+The function groups of ``bsu150``, with the grade's bench at 6.667 ns::
+
+    PASS  bench        16 of 16 items passed, 210 s
+    PASS  coverage     3 of 3 items passed, 265 s
+    PASS  gatesim      24 of 24 items passed, 657 s
+    PASS  mutants      2 of 2 items passed, 945 s
+    PASS  record       17 of 17 items passed, 0 s
+
+Setup slack was +0.699 ns and hold slack +0.077 ns, power 39.4 mW, coverage 99.3% of lines and
+98.8% of branches, 86.7% of all and 100% of control mutants caught, frame 512 cycles and tracking
+latency 198 to 201 cycles, all as in run g8. Every recorded figure of the three configurations equals
+``runs/signoff.csv``, so it was not renewed. ``make check-final-defs`` found the three synthesized
+netlists and the three final DEFs equal to ``runs/final_defs.sha256``. The project's checks after the
+sign-off runs failed only on the misses that ``signoff/pending`` lists: the RC correlation of the
+three layouts, release 1.1's global-route WNS correlation, the grade's starting utilization and its
+band densities (the last two printed and held as expected by their targets). ``make band-change-lead``
+passed all 20 runs, ``make band-change-lead-bad`` failed all 20 on the end check, and
+``make band-load-check-150-ratio`` passed, with release 1.1's bench failing ``band_change`` at
+6.667 ns on seeds 1, 2 and 5 only.
+
 IR drop in the macro gaps
 -------------------------
 

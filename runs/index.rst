@@ -180,6 +180,15 @@ causes and fixes.
      - 0
      - 0
      - 1,545,602
+   * - g9 (Release 1.2 signed off: make signoff from a clean checkout of f8ccad6)
+     - whole sign-off of the three configurations: PASS, PASS, PASS; netlists and final DEFs equal
+       to the recorded checksums
+     - +0.699
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 1,545,602
 
 The first route stopped at global route, and its timing is the clock tree stage's, on estimates.
 The channel trial ran on a trial floorplan, which the committed floorplan then took over. The DRC

@@ -22,17 +22,24 @@ later metal-only fixes. The port budgets keep their values in nanoseconds. The g
 release flow in a make of its own (`flow/grade150.mk`, in `build/bsu150`) and signed off as
 `bsu150`.
 
+Release 1.2 is commit f8ccad6. `make signoff` from a clean checkout of it (run g9, 38 minutes, the
+three layouts built two at a time and the three sign-off runs side by side) gave **SIGNOFF PASS** for
+`bsu` (30 passed), `bsu-band_eco` (31 passed) and `bsu150` (31 passed, lock and record included), so
+**release 1.2 is signed off** at 6.667 ns. The synthesized netlists and final DEFs of all three
+equal the recorded checksums (`make check-final-defs`), the grade's those of run g3's layout.
+
 Release 1.2 is signed off with its own bench: release 1.1's bench (`tb/` with `eco/tb.patch`) and
 the locked frame-follow correction `eco/tb_follow.patch` applied after it, built by make into the
 grade's sources. Release 1.1's bench is tied to its clock ratio: one trial of its `band_change` run
 times a frame request for the write delay at 7.5 ns, fails at 6.667 ns on seeds 1, 2, 5, 8 and 10 of
 the first ten, and six of ten seeds at 7.5 ns sit one cycle from the same boundary. The correction
 places that trial's first frame end by a `wt_ready` stall at any clock ratio and checks the end. The
-grade's RTL, netlists and layout are those of run g3. Run g8, sign-off of `bsu150` with the
-corrected bench, passed bench (all twelve runs at 6.667 ns), coverage, mutants and gate-level
-simulation, and every other group as before (run record Release 1.2, section Run g8).
+grade's RTL, netlists and layout are those of run g3. Sign-off of `bsu150` with the corrected
+bench passed bench (all twelve runs at 6.667 ns), coverage, mutants and gate-level simulation, in
+the working copy (run g8) and from the clean checkout (run g9), and every other group as before (run
+record Release 1.2, sections Run g8 and Run g9).
 
-| Figure | Release 1.1 (run e1) | Release 1.2 (run g3 layout, sign-off run g8) |
+| Figure | Release 1.1 (run e1) | Release 1.2 (run g3 layout, sign-off run g9) |
 |---|---|---|
 | `clk` period | 7.5 ns | 6.667 ns |
 | setup, func, slow, sign-off | +0.734 ns | +0.699 ns |
