@@ -50,6 +50,10 @@ step grade make grade-ci
 step band_load make band-load-check band-load-check-bad
 step band_change make band-change-lead band-change-lead-bad
 
+# release 1.3: lock, design and bench of the regeneration-ceiling ECO, and its bench against release 1.2's RTL
+step regen make regen-ci
+step regen_bench make regen-bench regen-bench-old
+
 # trial flow to global placement, its checks, equivalence and early sign-off
 step flow make flow-ci
 step defaults make defaults test-defaults

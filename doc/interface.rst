@@ -352,7 +352,8 @@ answered OKAY (reads return 0).
    * - 0x08
      - ``REGEN``
      - RW
-     - Bits 11:0, regeneration period in core cycles. A value above 2,666 (20 us) is stored as 2,666.
+     - Bits 11:0, regeneration period in core cycles. A value above the ceiling is stored as the
+       ceiling: 2,666 (20 us at 7.5 ns) in releases 1.0 to 1.2, 2,999 (19.994 us at 6.667 ns) in release 1.3.
    * - 0x0C
      - ``SCALE_TX``
      - RW

@@ -133,7 +133,8 @@ keep their own.
 
 Every register field counted in core cycles keeps its count, so its time scales with the clock. The
 regeneration period ``REGEN`` is stored as at most 2,666 cycles, which is 17.8 us at 150 MHz against
-20 us at 133 MHz. A host that needs a 20 us period must use the frame request instead. The minimum
+20 us at 133 MHz. A host that needs a 20 us period must use the frame request instead, or release 1.3,
+whose ceiling is 2,999 cycles (Release 1.3: regeneration ceiling). The minimum
 reset lengths in the interface specification are given in nanoseconds and hold as they are, since
 each is longer than the cycles it must cover at either clock.
 

@@ -19,9 +19,9 @@ grade_make = GRADE_FLOORPLAN=flow/floorplan150.tcl GRADE_PIN_SOURCE=$(GRADE_PIN_
 	SKEW_BOUND=$(GRADE_SKEW_BOUND) $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_BUILD) RTL_DIR=$(GRADE_SRC)/rtl \
 	SDC_NAME=bsu150 GRADE_INPUTS="$(GRADE_FILES)" FLOW_THREADS=$(GRADE_THREADS) BACKEND_THREADS=$(GRADE_THREADS)
 
-# The grade's own make reads this file too, and takes its rules from the
-# release flow alone.
-ifneq ($(BUILD_DIR),$(GRADE_BUILD))
+# The grade's own make and that of its metal-only ECO read this file too,
+# and take their rules from the release flow alone.
+ifeq ($(filter $(BUILD_DIR),$(GRADE_BUILD) build/bsu150_regen),)
 
 .PHONY: grade-sources grade-synth grade-place grade-route grade-final grade-gds grade-equiv grade-records
 
