@@ -12,7 +12,9 @@ against the requirements, made before the ECO was written by a reviewer who had 
 change, and E10 from the design of its structure. Findings G1 to G17 come from the review of the
 150 MHz speed grade (section 150 MHz speed grade of the specification and its constraints) against
 the requirements, made before the grade's layout by a reviewer who had no part in them, partly on a
-trial placement of the grade.
+trial placement of the grade. Findings H1 to H8 come from the review of the release 1.3 change
+(Release 1.3: regeneration ceiling) against the requirements, made by a reviewer who had no part in
+the change, on its plan and on the first ECO layout that passed sign-off (run h1).
 
 .. list-table::
    :header-rows: 1
@@ -403,3 +405,73 @@ trial placement of the grade.
      - nit
      - The grade takes the smaller and says so.
      - ``make grade-figures`` (clock skew against 0.33 ns)
+   * - H1
+     - The 20 us budget was stated without saying where it is counted. Failing case: ``REGEN`` written
+       as 3,000, a timer frame at T and a measurement solution at T+400 that aborts it put the next
+       ``wt_last`` 3,399 cycles (22.7 us) after the previous one, and a ``wt_ready`` stall adds its
+       length. At exactly 150 MHz, 3,000 cycles would be 20.000 us.
+     - ambiguity
+     - The specification counts the ceiling from frame start to frame start with the sink taking every
+       word, says that aborts and stalls lengthen the interval between applied frames for any
+       ceiling, and gives the 333 ppm of clock tolerance that 2,999 cycles leave.
+     - ``make regen-bench`` (intervals of exactly 2,999 cycles between timer frames)
+   * - H2
+     - Software could not tell release 1.3 from 1.2, since ``ID`` is unchanged, and the clamp acts on
+       bits 11:0 only. Failing case: a host that writes 4,096 to get the longest period stores 0 and
+       turns the timer off.
+     - ambiguity
+     - The specification and the integration notes tell software to write at most 4,095 and to detect
+       release 1.3 by writing 4,095 and reading back 2,999.
+     - ``make regen-bench`` (read-back of 4,095 as 2,999); none new for the wrap, which release 1.2
+       has as well
+   * - H3
+     - The plan called the changed paths uncritical, but the block's worst setup path
+       (``u_regs.frame_req`` to ``u_sweep.timer_count[11]``) runs beside the change and lost 43 ps to
+       coupling, and rerouting the written-word nets changes their paths to unchanged loads. Failing
+       case: none at sign-off, but the plan's reasoning would not have caught a loss there.
+     - minor
+     - The change is judged by sign-off of the whole block in both modes at every corner, with a table
+       of figures against release 1.2.
+     - sign-off groups slack and electrical of ``bsu150-regen`` (runs h1 and h2); ``make regen-paths``
+   * - H4
+     - Fanout and load were checked for ``gt`` alone. Failing case: ``request_wdata[7]`` has 8 loads
+       after the change, at the library's limit, and ``request_wdata[5]`` goes from 0.065 to 0.115 pF
+       and from 0.42 to 0.73 ns of slew at the slow corner.
+     - minor
+     - The run record tables fanout, load and slew of every rerouted net before and after, and the
+       specification says that ``request_wdata[7]`` can take no further load. The mapping keeps the
+       muxes, since an AND-OR with both inputs on the bit loads the bit as much and ``gt`` more.
+     - ``make regen-paths``; sign-off group electrical of ``bsu150-regen``
+   * - H5
+     - The mask list counted shapes. Failing case: Metal1 shows 30 shapes removed and 44 added with an
+       exclusive-or area of 0, so the chip would have ordered a Metal1 mask with no change.
+     - minor
+     - The mask script prints the layers whose merged geometry differs, and the run record, the
+       integration notes and the frozen reason give six new masks, Via1 to Metal4.
+     - ``make regen-masks``; ``make test-mask-diff``
+   * - H6
+     - Scan was not mentioned. The chains are unchanged, but 19 cells of the old clamp no longer reach a
+       register. Failing case: a release 1.2 capture pattern that loads a written word of 2,667 to
+       4,095 into ``regen_period`` miscompares on release 1.3.
+     - ambiguity
+     - The specification and the integration notes state that the chains are unchanged and that
+       capture patterns must be generated again from release 1.3's netlist, with the 19 cells'
+       faults untestable.
+     - ``make regen-scan-check`` (shift through every chain of the ECO netlist)
+   * - H7
+     - The bench paragraph said that the first frame must come within 2,999 cycles, while the check
+       allows the start budget on top and release 1.2 passes it. The directed values never took the
+       ``x6`` term of the new compare. Failing case: a write of 3,008 was covered only by the formal
+       proof.
+     - minor
+     - The paragraph says what each check can and cannot catch, and the register run reads back 2,998
+       and 3,008 as well.
+     - ``make regen-bench`` and ``make regen-bench-old``; sign-off groups bench and gatesim of
+       ``bsu150-regen`` (run h2)
+   * - H8
+     - The plan's mapping text and figures did not match the netlist (the fourth multiplexer makes bit 6,
+       the spare inverters make six signals, the cone is eight cells deep and the clusters lie 94 to
+       147 um away).
+     - nit
+     - The plan describes the cone as built.
+     - none new; ``build/bsu150_regen/reports/regen_changes.txt`` lists every gate

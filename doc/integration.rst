@@ -435,6 +435,125 @@ from a cluster's centre (bound 150 um, run g3).
 
 .. include:: spares150.rst
 
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only change of release 1.2 (Release 1.3: regeneration ceiling). The ceiling of
+``REGEN`` rises from 2,666 to 2,999 core cycles, 19.994 us at 6.667 ns, counted from one frame start to
+the next. Every cell, fill cell included, keeps its master, place and orientation, and the clamp is
+built from 24 spare cells by new wires on Metal2 to Metal4. ``make views`` builds its views in
+``build/bsu150_regen/views``, and ``make check-views`` reads them back and compares its abstract with
+release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS layer
+     - Shapes removed and added
+     - Merged geometry
+     - Mask
+   * - Metal1 (8/0)
+     - 30 and 44
+     - unchanged
+     - kept
+   * - Via1 (19/0)
+     - 30 and 44
+     - changed
+     - new
+   * - Metal2 (10/0)
+     - 255 and 388
+     - changed
+     - new
+   * - Via2 (29/0)
+     - 67 and 133
+     - changed
+     - new
+   * - Metal3 (30/0)
+     - 154 and 392
+     - changed
+     - new
+   * - Via3 (49/0)
+     - 12 and 75
+     - changed
+     - new
+   * - Metal4 (50/0)
+     - 22 and 136
+     - changed
+     - new
+   * - every other layer, Via4 to TopMetal2 and the base layers included
+     - none
+     - unchanged
+     - kept
+
+The Metal1 shapes that differ are the landing pads of Via1 cuts inside the cells' own Metal1 pins,
+so the Metal1 mask does not change. The counts come from ``make regen-masks`` on the layouts of run h1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.3 against release 1.2
+     - The chip
+   * - ``bsu.lef``
+     - identical after the header line, antenna figures included
+     - keeps its floorplan and the block's abstract
+   * - ``bsu.v``, ``bsu_pg.v``, SPEF, GDS
+     - the same cells, 24 spares connected, 54 nets routed anew
+     - takes them again for LVS, DRC, chip timing and simulation
+   * - ``bsu_slow.lib``, ``bsu_typ.lib``, ``bsu_fast.lib``
+     - the same pins and area; values within 47 ps of release 1.2's, the largest being the ``clk``
+       minimum period at slow (6.002 to 6.032 ns)
+     - times every port again
+   * - SDC
+     - unchanged
+     - keeps them
+
+Software sees one change. A write to ``REGEN`` of 3,000 to 4,095 stores 2,999, and one of 2,667 to
+2,999 stores the value. The clamp acts on bits 11:0 of the write, so software must write at most
+4,095: a write of 4,096 stores 0 and turns the timer off, as in every release. ``ID`` is unchanged,
+and software tells release 1.3 from release 1.2 by writing 4,095 to ``REGEN`` and reading back 2,999
+instead of 2,666.
+
+The scan chains, their order, links and enables are those of release 1.2. The 19 cells of release
+1.2's clamp stay in place with their inputs connected but no longer reach a register, so their faults
+are untestable and capture patterns must be generated again from release 1.3's netlist.
+
+The spares of release 1.2 stay available for later fixes but for the 24 used here. Between them, the
+four clusters nearest ``u_regs`` keep two inverters, one NAND and one NOR, and each keeps its AND-OR,
+buffer and flop, but none keeps its multiplexer. Within 250 um of the ``regen_period`` registers, these
+remain (run h1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Left
+     - Clusters
+   * - ``sg13g2_inv_2``
+     - 12
+     - 8_5 (2), 8_7, 8_8 (2), 9_7, 9_8 (2), 10_6 (2), 10_7 (2)
+   * - ``sg13g2_nand2_2``
+     - 10
+     - 8_5 (2), 8_8 (2), 9_7, 9_8, 10_6 (2), 10_7 (2)
+   * - ``sg13g2_nor2_2``
+     - 9
+     - 8_5 (2), 8_7, 8_8 (2), 9_5, 10_6 (2), 10_7
+   * - ``sg13g2_mux2_2``
+     - 4
+     - 8_5, 8_8, 9_5, 10_6
+   * - ``sg13g2_a21o_2``
+     - 7
+     - 8_5, 8_6, 8_7, 8_8, 9_6, 9_7, 10_6
+   * - ``sg13g2_buf_4``
+     - 7
+     - 8_5, 8_6, 8_7, 8_8, 9_6, 9_7, 10_6
+   * - ``sg13g2_sdfrbpq_1``
+     - 8
+     - 8_5, 8_6, 8_7, 8_8, 9_6, 9_7, 10_6, 10_7
+
+``request_wdata[7]`` has eight loads after the change, the library's limit, so a later fix can add
+no load to it without a buffer.
+
 What the chip must check
 ------------------------
 

@@ -7,12 +7,21 @@ regeneration period ``REGEN`` from 2,666 to 2,999 core cycles. At 6.667 ns, 2,99
 7.5 ns. Release 1.2's ceiling gave 17.8 us, so a host that sets the period in time could not reach
 the budget without the frame request. Every other behaviour of release 1.2 stays as it is, and so do
 its base layers. The change is built from the spare cells that release 1.2 carries and from new
-wires on Metal1 to Metal4. Its sign-off level is ``bsu150-regen``.
+wires on Metal2 to Metal4. Its sign-off level is ``bsu150-regen``.
+
+The ceiling counts the timer's period, from one frame start to the next, while the array-control
+block takes every word. A ``wt_ready`` stall inside a frame or an abort by a measurement solution moves
+the frame's last word later, and no ceiling can hold the interval between two applied frames to 20 us
+then. The host allows for those as in release 1.2. At 150 MHz exactly, 3,000 cycles would be 20.000
+us, so 2,999 leaves the budget 333 ppm of clock tolerance.
 
 Function
 --------
 
 A write to ``REGEN`` stores bits 11:0 of the write data, or 2,999 where that value is above 2,999.
+Bits 31:12 are ignored, as before, so a write of 4,096 stores 0 and turns the timer off. Software that
+wants the longest period writes 2,999 or 4,095, and can tell release 1.3 from release 1.2 by writing
+4,095 and reading back 2,999 rather than 2,666, since ``ID`` is unchanged.
 The regeneration timer is unchanged. It requests a frame ``REGEN`` cycles after the start of the
 previous one and restarts at every frame start and at each of its own requests, and ``REGEN`` = 0
 turns it off.
@@ -48,19 +57,20 @@ turns it off.
 
 The RTL change is one constant of the register file (``eco/regen.patch`` on ``rtl/bsu_regs.sv``),
 and the bench change (``eco/tb_regen.patch``) applies after the grade's two bench patches. It sets the
-register model's ceiling to 2,999, reads back writes of 2,667, 4,095, 2,800, 2,999, 2,666 and 3,000 in
-the register run, and in the ``cases`` run times three intervals between frames of the timer alone with
-``REGEN`` written as 3,000. Each interval must be exactly 2,999 cycles, and the first frame must come
-within 2,999 cycles of ``FRAME_EN``. ``make regen-bench`` runs both at 6.667 ns on release 1.3's
-sources, and ``make regen-bench-old`` passes only while the same bench fails on release 1.2's RTL,
-at exactly those checks.
+register model's ceiling to 2,999, reads back writes of 2,667, 4,095, 2,800, 2,999, 2,666, 3,000,
+2,998 and 3,008 in the register run, and in the ``cases`` run times three intervals between frames of
+the timer alone with ``REGEN`` written as 3,000. Each interval must be exactly 2,999 cycles. The first
+frame must come within 2,999 cycles of ``FRAME_EN`` and the start allowance of the existing
+regeneration check, which release 1.2 meets as well. ``make regen-bench`` runs both at 6.667 ns on
+release 1.3's sources, and ``make regen-bench-old`` passes only while the same bench fails on release
+1.2's RTL at the read-backs above 2,666 and the three intervals, and at nothing else.
 
 The new clamp
 -------------
 
 In release 1.2 the clamp is a compare against 2,666 whose result selects, bit by bit, the written
 value or the constant. Synthesis merged the compare and the selects of bits 0 to 9 into one cone of
-about 30 cells ahead of the ``regen_period`` registers. Bit 11 is the written bit itself for either
+19 cells ahead of the ``regen_period`` registers. Bit 11 is the written bit itself for either
 ceiling, and bit 10 is ``x10 & ~x11`` for either ceiling, since each ceiling has bit 11 set and bit 10
 clear. Both keep their cells. The registers of bits 0 to 9 take their data from a new cone, with
 ``x`` the written word and ``gt`` the word above 2,999:
@@ -69,13 +79,20 @@ clear. Both keep their cells. The registers of bits 0 to 9 take their data from 
 * bits 9, 8, 7, 5, 4, 2, 1 and 0 (set in 2,999) are ``x | gt``,
 * bits 6 and 3 (clear in 2,999) are ``x & ~gt``.
 
-It is mapped by hand to the cell kinds of a spare cluster as 24 gates: seven two-input NANDs,
-seven two-input NORs, six inverters and four multiplexers. A multiplexer gives ``x | gt`` as
-``x ? x : gt`` with the bit on its select, so that ``gt`` drives six inputs and its complement six, within
-the library's fanout limit of eight. The complements of bits 1 and 8 are taken from inverters that the
-design already has on those bits. Those of bits 2, 3 and 9 already exist too, but they are wired on
-Metal5, which the change keeps, so spare inverters make them again. Formal equivalence of the
-final netlist with the new RTL as synthesized proves the mapping.
+It is mapped by hand to the cell kinds of a spare cluster as 24 gates, eight deep at most: seven
+two-input NANDs, seven two-input NORs, six inverters and four multiplexers. Bits 9, 8, 2, 1 and 0 are
+NANDs of the bit's complement and ``~gt``. Bits 7, 5 and 4 are multiplexers that give ``x | gt`` as
+``x ? x : gt`` with the bit on the select, and bit 6 is a multiplexer that gives ``gt ? ~gt : x6``. Bit 3
+is a NOR of its complement and ``gt``. ``gt`` drives six inputs and ``~gt`` six. The spare inverters make
+``~gt``, ``~x11`` and the complements of bits 0, 2, 3 and 9. The design already has inverters on bits
+1, 2, 3, 8 and 9, and those of bits 1 and 8 are used. Those of bits 2, 3 and 9 are wired on Metal5,
+which the change keeps. Formal equivalence of the final netlist with the new RTL as synthesized proves
+the mapping, and the register run's values reach every term of ``gt`` (4,095 the ``x10`` term, 3,008 the
+``x6`` term and 3,000 the ``x5 & x4 & x3`` term).
+
+Bits of the written word that gain loads come near the library's fanout limit of eight:
+``request_wdata[7]`` has eight loads after the change, so a later change can add none there without a
+buffer. The run record gives the fanout, load and slew of every net that gains a load.
 
 .. list-table::
    :header-rows: 1
@@ -105,15 +122,17 @@ final netlist with the new RTL as synthesized proves the mapping.
      - 0
      - 4 each
 
-The gates come from the clusters nearest the ``regen_period`` registers (``spare_8_6``, ``spare_8_7``,
-``spare_9_6`` and ``spare_9_7``, 90 to 150 um from their centre), the fewest that hold enough spares
-of each kind. Within them each gate takes the free spare nearest the mean of its inputs' drivers, its
+The gates come from the clusters nearest the ``regen_period`` registers, the fewest that hold enough
+spares of each kind. These are ``spare_8_6``, ``spare_8_7``, ``spare_9_6`` and ``spare_9_7``, whose
+cells lie 94 to 147 um (Manhattan) from the registers' centre on average. Within them each gate takes the free spare nearest the mean of its inputs' drivers, its
 register where it has one, and the registers' centre. The run record lists the cell that each gate
 took and the spares left near ``u_regs``.
 
-The old cone stays where it is. Its gates keep their inputs, and the gates that drove the data pins of
-bits 0 to 9 are left without a load. No cell is added, removed, moved or resized, and the fill stays
-in place. The used spares' inputs leave their tie nets and stay dont_touch.
+The old cone stays where it is, and its gates keep their inputs. Its 19 cells no longer reach a
+register, since the gates of bits 6 and 5 feed only the old cone besides their registers. Their faults
+become unobservable, so capture patterns are generated again from release 1.3's netlist. The scan
+chains, their links and enables are unchanged. No cell is added, removed, moved or resized, and the
+fill stays in place. The used spares' inputs leave their tie nets and stay dont_touch.
 
 Layout change
 -------------
@@ -161,14 +180,19 @@ Timing
 ------
 
 The new cone lies on paths from the write-data registers of the table port to the ``regen_period``
-registers, nine cells deep at most, with wires of 100 to 200 um between clusters. Those registers are
-clocked through their own clock gate, whose enable is the register write. Release 1.2's slack on
-these paths is several nanoseconds, and the layout's worst paths are elsewhere. The constraints are
-release 1.2's (``constraints/bsu150_*.sdc``), unchanged, and no exception is added.
+registers, with wires of 100 to 200 um between clusters. Release 1.2 has 2.96 ns of setup slack on
+these paths at the slow corner. The written-word nets and the two complements that gain a load are
+routed anew as a whole, so their paths to unchanged loads change too, and the new wires couple into
+their neighbours. The block's worst setup path (``u_regs.frame_req`` to ``u_sweep.timer_count[11]``)
+runs beside the change. The change is therefore judged by sign-off of the whole block, in both modes
+at every corner, against release 1.2's figures. The constraints are release 1.2's
+(``constraints/bsu150_*.sdc``), unchanged, and no exception is added.
 
 Masks
 -----
 
-The chip takes again only the masks that the change draws on. ``flow/mask_diff.py`` compares release
-1.2's final GDS with release 1.3's layer by layer and counts the shapes that were removed and added on
-each. The run record and the integration notes list the layers that differ, with their counts.
+The chip takes again only the masks whose geometry the change alters. ``flow/mask_diff.py`` compares
+release 1.2's final GDS with release 1.3's layer by layer, counts the shapes that were removed and
+added on each, and gives the area of the exclusive or of the merged geometry. A layer whose shapes
+differ but whose exclusive or is empty keeps its mask: the Metal1 pads of new Via1 cuts lie inside the
+cells' own Metal1 pins. The run record and the integration notes list the layers with their counts.

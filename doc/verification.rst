@@ -699,6 +699,36 @@ the two frames and 2 cycles after aborts the first, and where a longer lead stop
 was not measured. In the project's own simulator only ``band_change`` was run with the correction;
 the whole bench with it runs in sign-off.
 
+Release 1.3 bench
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 changes only the ceiling of ``REGEN`` (Release 1.3: regeneration ceiling). Its bench is the
+grade's with ``eco/tb_regen.patch`` applied after the grade's two patches, built by make into
+``build/bsu150_regen/src``. The register model takes 2,999 as the ceiling. The register run reads
+back writes of 2,667, 4,095, 2,800, 2,999, 2,666, 3,000, 2,998 and 3,008, which take the new compare
+through its ``x10``, ``x6`` and ``x5 & x4 & x3`` terms, and its random write. The ``cases`` run writes
+3,000 and requires three intervals of exactly 2,999 cycles between frames of the timer alone, after a
+first frame within the existing start allowance, which release 1.2 meets as well. Sign-off
+(``bsu150-regen``) runs the whole bench so built at 6.667 ns, with coverage, mutants and gate-level
+simulation of the ECO netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - Result
+   * - ``make regen-bench`` (register and ``cases`` runs on release 1.3's sources at 6.667 ns)
+     - both pass, with intervals of 2,999, 2,999 and 2,999 cycles
+   * - ``make regen-bench-old`` (the same runs on release 1.2's RTL)
+     - passes only while the register run fails on its read-backs above 2,666 (eight, each read as
+       2,666) and the ``cases`` run on three intervals of 2,666 cycles, and on nothing else
+   * - sign-off of ``bsu150-regen``
+     - see the run record of release 1.3
+
+The bench checks cycles, not time, and passes at 7.5 ns as well, where 2,999 cycles are 22.5 us. A
+value between the ceilings is checked by read-back, not by frame timing.
+
 Mutants
 -------
 

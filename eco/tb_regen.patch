@@ -37,7 +37,7 @@
      write_ok(ADDR_REGEN, 32'd700);
  
      // band settings changed inside frames, each used from the next frame on
-@@ -1270,11 +1289,17 @@
+@@ -1270,11 +1289,21 @@
        read_expect(address, core_register_readback(address, value));
      end
      write_ok(ADDR_REGEN, 32'd2667);
@@ -53,6 +53,10 @@
      write_ok(ADDR_REGEN, 32'd2666);
      read_expect(ADDR_REGEN, 32'd2666);
 +    write_ok(ADDR_REGEN, 32'd3000);
++    read_expect(ADDR_REGEN, 32'd2999);
++    write_ok(ADDR_REGEN, 32'd2998);
++    read_expect(ADDR_REGEN, 32'd2998);
++    write_ok(ADDR_REGEN, 32'd3008);
 +    read_expect(ADDR_REGEN, 32'd2999);
      write_ok(ADDR_REGEN, 32'd0);
      read_expect(ADDR_FRAME_REQ, 32'h0);

@@ -276,8 +276,11 @@ def main():
                  for column, value in enumerate(row)]
         lines.append("  ".join(cells).rstrip())
     lines.append("")
+    # a layer whose shapes differ but whose merged geometry does not keeps its mask
+    redrawn = [row[1] for row in rows if row[2] == "shapes" and row[7] and float(row[8]) > 0]
     if differing:
         lines.append(f"differing layers: {' '.join(differing)}")
+        lines.append(f"geometry differs: {' '.join(redrawn) if redrawn else 'on no layer'}")
     lines.append(f"mask diff: {len(differing)} layers differ")
     report = "\n".join(lines) + "\n"
 

@@ -72,8 +72,11 @@ regen-figures: $(REGEN_FINAL)
 SIGNOFF_CORNER_SPEF := slow_1p08V_125C.spef fast_1p32V_m40C.spef
 regen_paths = BUILD_DIR=$(REGEN_BUILD) SDC_NAME=bsu150 PATHS_DB=$(1)/final/bsu_final.odb \
 	PATHS_SLOW_SPEF=$(2)/parasitics/$(word 1,$(SIGNOFF_CORNER_SPEF)) PATHS_FAST_SPEF=$(2)/parasitics/$(word 2,$(SIGNOFF_CORNER_SPEF)) \
-	PATHS_OUT=$(REGEN_BUILD)/reports/$(3).txt $(call measure,flow/regen_paths.tcl,$(REGEN_BUILD)/$(3).log,regen paths)
+	PATHS_OUT=$(REGEN_BUILD)/reports/$(3).txt PATHS_NETS=$(REGEN_BUILD)/reports/rerouted_nets.txt \
+	$(call measure,flow/regen_paths.tcl,$(REGEN_BUILD)/$(3).log,regen paths)
 regen-paths: $(REGEN_FINAL) $(GRADE_FINAL)
+	awk '/^nets rerouted/ { listed = 1; next } /^spares left/ { listed = 0 } listed { print $$1 }' \
+		$(REGEN_BUILD)/reports/regen_changes.txt | sed 's/\\//g' > $(REGEN_BUILD)/reports/rerouted_nets.txt
 	$(call regen_paths,$(GRADE_BUILD),build/signoff/bsu150,paths_release_1_2)
 	$(call regen_paths,$(REGEN_BUILD),$(REGEN_SIGNOFF),paths_release_1_3)
 
@@ -82,14 +85,16 @@ regen-masks: $(REGEN_BUILD)/final/bsu_final.gds $(GRADE_BUILD)/final/bsu_final.g
 	$(PYTHON_EXE) flow/mask_diff.py --before $(GRADE_BUILD)/final/bsu_final.gds --after $(REGEN_BUILD)/final/bsu_final.gds \
 		--out $(REGEN_BUILD)/reports/masks.txt
 
-# layout picture, with the used spares marked in the changed area
-REGEN_AREA := 700 900 1000 1150
+# layout picture, with the used spares and the stored period marked in the
+# changed area
+REGEN_AREA := 720 930 960 1130
 regen-picture: $(REGEN_BUILD)/final/bsu_final.def
 	PICTURE_DEF=$< PICTURE_PREFIX=$(realpath $(REGEN_BUILD))/final/bsu_final QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -gui -exit flow/picture.tcl > $(REGEN_BUILD)/picture.log 2>&1 \
 		|| { tail -20 $(REGEN_BUILD)/picture.log; exit 1; }
 	PICTURE_DEF=$< PICTURE_PREFIX=$(realpath $(REGEN_BUILD))/final/changed_area PICTURE_AREA="$(REGEN_AREA)" \
-		PICTURE_HIGHLIGHT="spare_8_6_* spare_8_7_* spare_9_6_* spare_9_7_* u_regs.regen_period*" PICTURE_WIDTH=1200 \
+		PICTURE_HIGHLIGHT="$$(awk '/^spares used/ { used = 1; next } /^nets rerouted/ { used = 0 } used { print $$3 }' \
+		$(REGEN_BUILD)/reports/regen_changes.txt) u_regs.regen_period*" PICTURE_WIDTH=1200 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl > $(REGEN_BUILD)/picture_changed.log 2>&1 \
 		|| { tail -20 $(REGEN_BUILD)/picture_changed.log; exit 1; }
 

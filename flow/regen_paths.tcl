@@ -25,3 +25,21 @@ foreach {delay corner} {max slow min fast} {
 set setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $ends] 0] slack]
 set hold [get_property [lindex [find_timing_paths -path_delay min -scenes fast -to $ends] 0] slack]
 puts [format "regen paths: setup %.3f ns at slow, hold %.3f ns at fast, report in %s" $setup $hold $report]
+
+# fanout, load and slew of the rerouted nets at slow
+set channel [open $::env(PATHS_NETS)]
+set names [split [string trim [read $channel]] "\n"]
+close $channel
+set table [open [file rootname $report]_nets.txt w]
+puts $table [format "%-36s %6s %9s %9s" net fanout load_pf slew_ns]
+foreach name $names {
+  set net [get_nets -quiet $name]
+  if {$net eq ""} continue
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} continue
+  set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  set load [get_property $net capacitance]
+  set slew [get_property $driver slew_max]
+  puts $table [format "%-36s %6d %9.4f %9.3f" $name $loads $load $slew]
+}
+close $table

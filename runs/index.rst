@@ -189,6 +189,22 @@ causes and fixes.
      - 0
      - 0
      - 1,545,602
+   * - h0a (Release 1.3: metal-only ECO of the 150 MHz grade)
+     - first ECO layout: the router rerouted 105 neighbours of the changed nets, 46 on Metal5
+     - +0.67
+     - 0
+     - +0.08
+     - 0
+     - 0
+     - 1,545,602
+   * - h1 (Release 1.3: metal-only ECO of the 150 MHz grade)
+     - whole sign-off of ``bsu150-regen``: PASS, frozen held, 54 nets rerouted, figures recorded
+     - +0.656
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 1,545,602
 
 The first route stopped at global route, and its timing is the clock tree stage's, on estimates.
 The channel trial ran on a trial floorplan, which the committed floorplan then took over. The DRC

@@ -44,3 +44,18 @@ bsu150,setup_slack_ns,0.699043
 bsu150,synth_cells,39504
 bsu150,timed_endpoints,39635
 bsu150,wire_length_um,3.70418e+06
+bsu150-regen,bench_frame_cycles,512
+bsu150-regen,bench_track_latency_cycles,198
+bsu150-regen,cell_area_um2,974926
+bsu150-regen,core_area_um2,2.22185e+06
+bsu150-regen,die_area_um2,2.26838e+06
+bsu150-regen,excepted_endpoints,422
+bsu150-regen,exceptions,11
+bsu150-regen,hold_slack_ns,0.076795
+bsu150-regen,max_delays_ns,6.667
+bsu150-regen,period_ns,6.667
+bsu150-regen,power_mw,39.395
+bsu150-regen,setup_slack_ns,0.656208
+bsu150-regen,synth_cells,39435
+bsu150-regen,timed_endpoints,39635
+bsu150-regen,wire_length_um,3.70813e+06

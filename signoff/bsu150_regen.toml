@@ -12,7 +12,7 @@ gds = "build/bsu150_regen/final/bsu_final.gds"
 start = "build/bsu150/final/bsu_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "Release 1.3 is a metal-only change of release 1.2. The base layers are taken as fixed, so every cell, fill cell included, keeps its master and place, and the new clamp is built from spare cells by new wires on Metal2 to Metal4 alone. The chip takes again only the masks of Metal1 to Metal4 and the vias between them."
+reason = "Release 1.3 is a metal-only change of release 1.2. The base layers are taken as fixed, so every cell, fill cell included, keeps its master and place, and the new clamp is built from spare cells by new wires on Metal2 to Metal4 alone. The chip takes again only the masks of Via1 to Metal4, whose geometry the change alters."
 
 [[goal]]
 figure = "cells_added"

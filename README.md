@@ -12,6 +12,60 @@ of four 24-bit weights per frame. It is one flat IHP SG13G2 block with eight SRA
 *Routed layout of release 1.0: four macro rows with logic bands between them, the west channel and the
 gap in each row, and the keep-out in the north-east corner.*
 
+## Release 1.3
+
+Release 1.3 is a metal-only change of release 1.2 (Release 1.3: regeneration ceiling): the ceiling of
+the regeneration period `REGEN` rises from 2,666 to 2,999 core cycles, 19.994 us at 6.667 ns, the
+longest whole count within the 20 us regeneration budget. Writes of 3,000 to 4,095 store 2,999, and
+every other behaviour is release 1.2's. The base layers are release 1.2's: no cell is added, removed,
+moved or resized, the fill stays, and the new clamp is built from 24 spare cells of the four clusters
+nearest `u_regs` by new wires on Metal2 to Metal4. The RTL and bench changes are `eco/regen.patch` and
+`eco/tb_regen.patch` on the grade's sources, and the layout change is a stage of its own
+(`flow/regen_eco.tcl`, `flow/regen150.mk`, in `build/bsu150_regen`) on release 1.2's final database,
+signed off as `bsu150-regen`.
+
+Sign-off of `bsu150-regen` in the working copy (run h1) gave **SIGNOFF PASS**, 30 passed, with
+`[frozen]` holding ports, pins, pin order, outline, placement, base layers, clock tree and the layers
+Via4 to TopMetal2 against release 1.2's final layout, and its figures were recorded in
+`runs/signoff.csv`.
+
+The chip takes again six masks, those whose geometry changes; every other layer, Via4 to TopMetal2
+and the base layers included, is unchanged (`make regen-masks`, run h1):
+
+| Layer | Shapes removed, added | Mask |
+|---|---|---|
+| Via1 | 30, 44 | new |
+| Metal2 | 255, 388 | new |
+| Via2 | 67, 133 | new |
+| Metal3 | 154, 392 | new |
+| Via3 | 12, 75 | new |
+| Metal4 | 22, 136 | new |
+| Metal1 | 30, 44 (Via1 landing pads inside the cells' pins, merged geometry unchanged) | kept |
+
+| Figure | Release 1.2 (run g9) | Release 1.3 (run h1) |
+|---|---|---|
+| `REGEN` ceiling | 2,666 cycles (17.8 us) | 2,999 cycles (19.994 us) |
+| setup, func, slow, sign-off | +0.699 ns | +0.656 ns |
+| hold, every mode and corner, sign-off | +0.077 ns | +0.077 ns |
+| setup into the changed `regen_period` bits, slow | +2.961 ns | +2.525 ns |
+| DRC, LVS, IR drop (limit 3%) | 0, clean, 0.79% | 0, clean, 0.79% |
+| power on the workload, typical corner | 39.4 mW | 39.4 mW |
+| clk skew, slow (bound 0.33 ns) | 0.282 ns | 0.282 ns |
+| cells added, removed, moved, resized (goal 0 each) | | 0, 0, 0, 0 |
+| nets rerouted (goal 54, from the plan) | | 54 |
+| global-route WNS correlation (150 ps) | 1 ps | 6 ps |
+| global-route RC correlation (90%) | 52.7% (missed) | 53.5% (missed) |
+
+The worst setup path is release 1.2's and runs beside the change, where coupling to the new wires
+took 43 ps of it. The abstract equals release 1.2's after its header line, antenna figures included,
+and the SDC views are unchanged. The netlist, parasitics, Liberty views and GDS are new. Software
+writes at most 4,095, since the clamp acts on bits 11:0, and tells release 1.3 from 1.2 by writing
+4,095 and reading back 2,999. The scan chains are release 1.2's, but 19 cells of the old clamp no
+longer reach a register, so capture patterns are generated again (integration notes, section Release
+1.3, which also lists the spares left near `u_regs`). The new bench fails on release 1.2's RTL at
+exactly the new ceiling checks (`make regen-bench-old`). Open: the RC correlation, as on every layout
+of the project (`signoff/pending`). Run record: Release 1.3.
+
 ## Release 1.2
 
 Release 1.2 is a 150 MHz grade of release 1.1 (150 MHz speed grade): the same function and
@@ -187,6 +241,11 @@ Known weaknesses:
   from the same boundary on six of ten seeds at 7.5 ns. The grade is judged by that bench with the
   locked correction `eco/tb_follow.patch`; releases 1.0 and 1.1 keep their benches as signed off.
   The correction's end window of 1 to 6 cycles was chosen from runs.
+- Release 1.3 holds every other net of the layout as special wiring while the router works, since the
+  router otherwise rerouted 105 neighbours of the changed nets; the method depends on the router
+  treating special nets as fixed metal, which the frozen check confirmed on this layout only.
+  `request_wdata[7]` is at the library's fanout limit of eight after the change, and the four
+  clusters nearest `u_regs` have no multiplexer left.
 
 Not checked on the block:
 
@@ -197,6 +256,8 @@ Not checked on the block:
 - 380 of 26,401 compare points of the rtl check (the lane phase multipliers' partial products), which
   rest on 20,000 random cycles instead of a proof.
 - No project fault is listed for the faults check.
+- Capture patterns. The project generates none, and release 1.3 leaves the 19 cells of release 1.2's
+  clamp without a register to reach, so their faults are untestable.
 
 ## Tools
 
@@ -205,7 +266,8 @@ versions and the step each runs, only in `tools/`), the `signoff` command, which
 sign-off, Verilator, OpenROAD (pictures), KLayout, Python 3 with NumPy and the KLayout module, Tcl,
 and the IHP SG13G2 kit under `$PDK_ROOT` with the flow platform under `$FLOW_HOME`. Only `SIGNOFF
 PASS` from `signoff run signoff/bsu.toml` (release 1.0), `signoff run signoff/bsu_band_eco.toml`
-(release 1.1) and `signoff run signoff/bsu150.toml` (release 1.2) counts as signed off.
+(release 1.1), `signoff run signoff/bsu150.toml` (release 1.2) and `signoff run
+signoff/bsu150_regen.toml` (release 1.3) counts as signed off.
 
 ## Use
 
@@ -220,7 +282,7 @@ PASS` from `signoff run signoff/bsu.toml` (release 1.0), `signoff run signoff/bs
 | `make views check-views` | the hand-off views, and each read back |
 | `make defaults` | cell lists, layer RC, tracks and stage margins for the blocks that follow |
 | `make figures compare-paths` | the project's own figures of the layout |
-| `make signoff` | every stage to GDS, views, defaults, the whole sign-off runs and the project's checks, for release 1.0, the release 1.1 ECO and the release 1.2 grade |
+| `make signoff` | every stage to GDS, views, defaults, the whole sign-off runs and the project's checks, for release 1.0, the release 1.1 ECO, the release 1.2 grade and its release 1.3 ECO |
 | `make band-eco eco-finish eco-gds` | the release 1.1 ECO on the release 1.0 layout, in `build/eco/` |
 | `make eco-figures eco-scan-check eco-x-check eco-paths` | the project's checks and worst paths of the ECO layout |
 | `make eco-clock-compare` | the ECO's worst global-route launch clock, stage by stage, against release 1.0's |
@@ -228,7 +290,10 @@ PASS` from `signoff run signoff/bsu.toml` (release 1.0), `signoff run signoff/bs
 | `make grade-figures grade-spares test-grade-spares grade-gating-trial grade-scan-check grade-x-check` | the project's checks of the grade, the spare distance and its bad case, the gating-end sizing on a forced margin |
 | `make band-load-check band-load-check-bad band-load-check-150 band-load-check-150-ratio` | the bank load check on release 1.1, on a late odd bank, on release 1.2, and at the grade's clock ratio |
 | `make band-change-lead band-change-lead-bad` | the grade's frame-follow correction (`eco/tb_follow.patch`) in `band_change` on release 1.1's sources, ten seeds at both clocks, and its end check on a frame that ends after the solution |
-| `make check-final-defs` | the three synthesized netlists and final DEFs against the recorded checksums |
+| `make regen-gds regen-design regen-synth` | the release 1.3 ECO on the grade's final layout to its GDS, its sign-off design file and the new RTL synthesized, in `build/bsu150_regen/` |
+| `make regen-figures regen-paths regen-masks regen-scan-check regen-x-check regen-picture` | the project's checks of the ECO layout, its paths and nets before and after, and the mask list against release 1.2 |
+| `make regen-bench regen-bench-old test-regen-eco test-mask-diff` | the new ceiling in the bench, the same bench failing on release 1.2's RTL, the ECO stage stopping on a net wired on Metal5, and the mask list on a moved shape |
+| `make check-final-defs` | the four synthesized netlists and final DEFs against the recorded checksums |
 
 `build/` may be a link to a larger disk. A stage is redone when the content of its inputs changes.
 
@@ -236,10 +301,12 @@ PASS` from `signoff run signoff/bsu.toml` (release 1.0), `signoff run signoff/bs
 
 | Folder | Content |
 |---|---|
-| `eco/` | the release 1.1 RTL and bench changes and the grade's frame-follow correction of the bench, as patches on the released sources (locked) |
+| `eco/` | the release 1.1 RTL and bench changes and the grade's frame-follow correction of the bench (locked), and the release 1.3 RTL and bench changes, as patches on the released sources |
+| `tests/regen/` | the runner and make rules of the release 1.3 bench and of its failure on release 1.2's RTL |
+| `tests/mask_diff/` | the mask list's test on a moved shape |
 | `tests/band_load/` | the bank load check's runner, make rules and its bad RTL patch |
 | `tests/band_change/` | the runner and make rules of the frame-follow correction's `band_change` trials, and its bad end |
-| `doc/` | specification (`plan.rst`), interface (`interface.rst`), band change (`band_change.rst`), 150 MHz grade (`speed_grade.rst`), attitude engine (`engine.rst`), integration notes, flow defaults, design review, verification plan |
+| `doc/` | specification (`plan.rst`), interface (`interface.rst`), band change (`band_change.rst`), 150 MHz grade (`speed_grade.rst`), release 1.3 (`regen_eco.rst`), attitude engine (`engine.rst`), integration notes, flow defaults, design review, verification plan |
 | `rtl/` | SystemVerilog, one module per file; `bsu.sv` is the top |
 | `model/` | bit-exact reference model of the engine and the lanes, program assembler, filter test |
 | `tb/` | self-checking top-level testbench |
