@@ -62,17 +62,20 @@ check-final-defs: $(FINAL_DEFS)
 # of each layout: release 1.0, the release 1.1 ECO on it, the 150 MHz grade
 # of release 1.1, and the metal-only ECO of the grade. The layouts are built
 # two at a time, the ECO of the grade once the grade is final, and the four
-# sign-off runs go side by side, each with its log in build/.
+# sign-off runs go two side by side, each with its log in build/. Four side
+# by side left under 3 GB of the machine's 47 GB free during their routing
+# checks.
 signoff:
 	$(MAKE) -j2 gds power-sources picture-final views defaults eco-synth eco-gds eco-picture \
 		grade-gds grade-design grade-picture
 	$(MAKE) regen-synth regen-gds regen-design regen-picture
 	status=0; \
 	signoff run signoff/bsu.toml > build/signoff_bsu.log 2>&1 & release=$$!; \
-	signoff run signoff/bsu_band_eco.toml > build/signoff_bsu_band_eco.log 2>&1 & eco=$$!; \
 	signoff run signoff/bsu150.toml > build/signoff_bsu150.log 2>&1 & grade=$$!; \
+	wait $$release || status=1; wait $$grade || status=1; \
+	signoff run signoff/bsu_band_eco.toml > build/signoff_bsu_band_eco.log 2>&1 & eco=$$!; \
 	signoff run signoff/bsu150_regen.toml > build/signoff_bsu150_regen.log 2>&1 & regen=$$!; \
-	wait $$release || status=1; wait $$eco || status=1; wait $$grade || status=1; wait $$regen || status=1; \
+	wait $$eco || status=1; wait $$regen || status=1; \
 	tail -n 3 build/signoff_bsu.log build/signoff_bsu_band_eco.log build/signoff_bsu150.log build/signoff_bsu150_regen.log; \
 	$(MAKE) -k figures compare-paths check-views scan-check x-check || status=1; \
 	$(MAKE) -k eco-figures eco-scan-check eco-x-check || status=1; \

@@ -82,8 +82,34 @@ written word and ``gt`` the word above 2,999.
 
 The nets rerouted are the 24 outputs of the used spares, ten bits of the written word and two existing
 complements that gained a load, the ten data nets of the old clamp that lost a register, and two tie
-nets of each cluster. The spares left near ``u_regs`` are listed in the integration notes (section
-Release 1.3). ``build/bsu150_regen/reports/regen_changes.txt`` lists every gate, net and spare.
+nets of each cluster. ``build/bsu150_regen/reports/regen_changes.txt`` lists every gate, net and
+spare. These spares are left within 250 um of the ``regen_period`` registers (the integration notes,
+section Release 1.3, name their clusters):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Left in the four clusters used
+     - Left within 250 um
+   * - ``sg13g2_inv_2``
+     - 2 (``spare_8_7_1``, ``spare_9_7_0``)
+     - 12
+   * - ``sg13g2_nand2_2``
+     - 1 (``spare_9_7_3``)
+     - 10
+   * - ``sg13g2_nor2_2``
+     - 1 (``spare_8_7_5``)
+     - 9
+   * - ``sg13g2_mux2_2``
+     - 0
+     - 4
+   * - ``sg13g2_a21o_2``, ``sg13g2_buf_4``
+     - 4 each
+     - 7 each
+   * - ``sg13g2_sdfrbpq_1``
+     - 4
+     - 8
 
 Masks
 -----
