@@ -205,6 +205,15 @@ causes and fixes.
      - 0
      - 0
      - 1,545,602
+   * - h2 (Release 1.3 signed off: make signoff from a clean checkout of 8dc9c23)
+     - whole sign-off of the four configurations: PASS, PASS, PASS, PASS; netlists and final DEFs
+       equal to the recorded checksums
+     - +0.656
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 1,545,602
 
 The first route stopped at global route, and its timing is the clock tree stage's, on estimates.
 The channel trial ran on a trial floorplan, which the committed floorplan then took over. The DRC

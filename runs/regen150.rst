@@ -1,4 +1,4 @@
-Release 1.3: metal-only ECO of the 150 MHz grade (runs h0a to h1)
+Release 1.3: metal-only ECO of the 150 MHz grade (runs h0a to h2)
 ===================================================================
 
 Release 1.3 raises the ceiling of ``REGEN`` to 2,999 cycles on release 1.2's layout, with spare cells
@@ -269,3 +269,38 @@ header line.
 Not checked: capture patterns, which the project does not generate, and the 19 cells of the old clamp,
 whose faults are untestable now. The bench reaches the new compare's terms through the register run's
 values, and the formal equivalence of sign-off covers the rest.
+
+Run h2: release 1.3 signed off
+------------------------------
+
+Run h2 is ``make signoff`` from a clean checkout of commit 8dc9c23 with an empty build folder and the
+locked limits beside the clone (73 minutes). All four layouts were built again from the committed
+files, and the four sign-off runs went two at a time. A first attempt with all four side by side was
+stopped during their routing checks with under 3 GB of memory free, and the make target was changed
+to pairs. The runs ended::
+
+    SIGNOFF PASS bsu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bsu150: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bsu-band_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bsu150-regen: 31 passed; not applicable: rebuilt, levels, faults
+
+The function and layout groups of ``bsu150-regen``, with the bench that reads back 2,998 and 3,008::
+
+    PASS  bench        16 of 16 items passed, 143 s
+    PASS  frozen       13 of 13 items passed, 312 s
+    PASS  coverage     3 of 3 items passed, 314 s
+    PASS  gatesim      24 of 24 items passed, 456 s
+    PASS  mutants      2 of 2 items passed, 680 s
+    PASS  drc          3 of 3 items passed, 1786 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+
+Coverage was 99.3% of lines and 98.8% of branches, 86.7% of all and 100% of control mutants were
+caught, and setup, hold, power and IR drop equal run h1's. ``make check-final-defs`` found the four
+synthesized netlists and the four final DEFs equal to ``runs/final_defs.sha256``. The project's checks
+after the sign-off runs gave the figures of run h1 (global-route WNS within 6 ps, clock skew 0.282 ns,
+the mask list, the stage's stop on a Metal5 wire, both bench targets, scan shift and the four-state
+check), and failed only on the misses that ``signoff/pending`` lists: the RC correlation of the four
+layouts, release 1.1's global-route WNS correlation, and the grade's starting utilization and band
+densities.
+

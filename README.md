@@ -24,10 +24,15 @@ nearest `u_regs` by new wires on Metal2 to Metal4. The RTL and bench changes are
 (`flow/regen_eco.tcl`, `flow/regen150.mk`, in `build/bsu150_regen`) on release 1.2's final database,
 signed off as `bsu150-regen`.
 
-Sign-off of `bsu150-regen` in the working copy (run h1) gave **SIGNOFF PASS**, 30 passed, with
-`[frozen]` holding ports, pins, pin order, outline, placement, base layers, clock tree and the layers
-Via4 to TopMetal2 against release 1.2's final layout, and its figures were recorded in
-`runs/signoff.csv`.
+Release 1.3 is commit 8dc9c23. `make signoff` from a clean checkout of it, with an empty build
+folder and the locked limits beside the clone (run h2, 73 minutes, the four sign-off runs two at a
+time), gave **SIGNOFF PASS** for `bsu` (30 passed), `bsu-band_eco` (31), `bsu150` (31) and
+`bsu150-regen` (31, lock, goals and record included), so **release 1.3 is signed off**. `[frozen]`
+held ports, pins, pin order, outline, placement, base layers, clock tree and the layers Via4 to
+TopMetal2 against release 1.2's final layout, with 0 cells added, removed, moved or resized and 54
+nets rerouted (goal 54). The four synthesized netlists and final DEFs equal `runs/final_defs.sha256`
+(`make check-final-defs`), the ECO's as built in run h1, and `runs/signoff.csv` holds the level's
+figures from run h1 (`--record`), which run h2 matched.
 
 The chip takes again six masks, those whose geometry changes; every other layer, Via4 to TopMetal2
 and the base layers included, is unchanged (`make regen-masks`, run h1):
@@ -42,7 +47,7 @@ and the base layers included, is unchanged (`make regen-masks`, run h1):
 | Metal4 | 22, 136 | new |
 | Metal1 | 30, 44 (Via1 landing pads inside the cells' pins, merged geometry unchanged) | kept |
 
-| Figure | Release 1.2 (run g9) | Release 1.3 (run h1) |
+| Figure | Release 1.2 (run g9) | Release 1.3 (run h2) |
 |---|---|---|
 | `REGEN` ceiling | 2,666 cycles (17.8 us) | 2,999 cycles (19.994 us) |
 | setup, func, slow, sign-off | +0.699 ns | +0.656 ns |
@@ -50,6 +55,7 @@ and the base layers included, is unchanged (`make regen-masks`, run h1):
 | setup into the changed `regen_period` bits, slow | +2.961 ns | +2.525 ns |
 | DRC, LVS, IR drop (limit 3%) | 0, clean, 0.79% | 0, clean, 0.79% |
 | power on the workload, typical corner | 39.4 mW | 39.4 mW |
+| coverage, lines and branches; mutants, all and control | 99.3%, 98.8%; 86.7%, 100% | 99.3%, 98.8%; 86.7%, 100% |
 | clk skew, slow (bound 0.33 ns) | 0.282 ns | 0.282 ns |
 | cells added, removed, moved, resized (goal 0 each) | | 0, 0, 0, 0 |
 | nets rerouted (goal 54, from the plan) | | 54 |
