@@ -90,5 +90,6 @@ include flow/views.mk
 include flow/eco.mk
 include flow/grade150.mk
 include flow/regen150.mk
+include flow/bsu2.mk
 include tests/regen/regen.mk
 include tests/mask_diff/mask_diff.mk

@@ -35,6 +35,9 @@ set die [box [$block getDieArea]]
 lassign $core core_left core_bottom core_right core_top
 
 # lane macros by name
+# Release 1.0 has four lanes, the derivative two, each with one position
+# and one trim macro of the kit's kinds named for the build.
+set lanes [expr {[info exists ::env(CHECK_LANES)] ? $::env(CHECK_LANES) : 4}]
 set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -43,10 +46,13 @@ foreach inst [$block getInsts] {
     continue
   }
   dict set macros $lane $kind $inst
+  set master [[$inst getMaster] getName]
+  set wanted [lindex $macro_names [expr {$kind eq "pos" ? 0 : 1}]]
+  result "macro L$lane $kind kind" $master $wanted [expr {$master eq $wanted}]
 }
 set macro_count [tcl::mathop::+ 0 {*}[lmap kinds [dict values $macros] { dict size $kinds }]]
-result "lane macros" $macro_count 8 [expr {$macro_count == 8}]
-if {$macro_count != 8} { error "floorplan check: [join $failures {, }]" }
+result "lane macros" $macro_count [expr {2 * $lanes}] [expr {$macro_count == 2 * $lanes && [dict size $macros] == $lanes}]
+if {$macro_count != 2 * $lanes} { error "floorplan check: [join $failures {, }]" }
 
 # macro legality and orientation
 # Rows L0 and L2 are mirrored so their pins face north, L1 and L3 face south.
@@ -73,11 +79,13 @@ proc row_box {lane} {
   set trim [box [[dict get $::macros $lane trim] getBBox]]
   list [lindex $position 0] [lindex $position 1] [lindex $trim 2] [lindex $trim 3]
 }
-for {set lane 0} {$lane < 4} {incr lane} { set macro_row($lane) [row_box $lane] }
+for {set lane 0} {$lane < $lanes} {incr lane} { set macro_row($lane) [row_box $lane] }
 result "L0 at south core edge" [format "%.2f" [microns [lindex $macro_row(0) 1]]] [format "%.2f" [microns $core_bottom]] \
   [expr {[lindex $macro_row(0) 1] == $core_bottom}]
-result "L1 back to back with L2" [format "%.2f" [microns [lindex $macro_row(2) 1]]] [format "%.2f" [microns [lindex $macro_row(1) 3]]] \
-  [expr {[lindex $macro_row(2) 1] == [lindex $macro_row(1) 3]}]
+if {$lanes == 4} {
+  result "L1 back to back with L2" [format "%.2f" [microns [lindex $macro_row(2) 1]]] [format "%.2f" [microns [lindex $macro_row(1) 3]]] \
+    [expr {[lindex $macro_row(2) 1] == [lindex $macro_row(1) 3]}]
+}
 
 # keep-out
 # One fifth of the core width by one quarter of its height, in the north-east
@@ -132,6 +140,9 @@ foreach row [$block getRows] {
   if {[overlaps [box [$row getBBox]] $keepout]} { incr row_shapes }
 }
 result "rows in keep-out" $row_shapes 0 [expr {$row_shapes == 0}]
+set top_row $macro_row([expr {$lanes - 1}])
+result "L[expr {$lanes - 1}] top at keep-out" [format "%.2f" [microns [lindex $top_row 3]]] [format "%.2f" [microns [lindex $keepout 1]]] \
+  [expr {[lindex $top_row 3] == [lindex $keepout 1]}]
 
 # utilization
 # Standard-cell area, scan flops in, over the core less the macros and the
@@ -167,19 +178,31 @@ proc macro_gap {low high} {
 }
 set macro_right [lindex $macro_row(0) 2]
 set macro_left [lindex $macro_row(0) 0]
-set regions [list \
-  "band 01" [list $core_left [lindex $macro_row(0) 3] $core_right [lindex $macro_row(1) 1]] \
-  "band 23" [list $core_left [lindex $macro_row(2) 3] $core_right [lindex $macro_row(3) 1]] \
-  "north band" [list $core_left [lindex $macro_row(3) 3] [lindex $keepout 0] $core_top] \
-  "east strip L0" [list $macro_right $core_bottom $core_right [lindex $macro_row(0) 3]] \
-  "east strip L1 L2" [list $macro_right [lindex $macro_row(1) 1] $core_right [lindex $macro_row(2) 3]] \
-  "east strip L3" [list $macro_right [lindex $macro_row(3) 1] $core_right [lindex $macro_row(3) 3]] \
-  "west channel L0" [list $core_left $core_bottom $macro_left [lindex $macro_row(0) 3]] \
-  "west channel L1 L2" [list $core_left [lindex $macro_row(1) 1] $macro_left [lindex $macro_row(2) 3]] \
-  "west channel L3" [list $core_left [lindex $macro_row(3) 1] $macro_left [lindex $macro_row(3) 3]] \
-  "macro gap L0" [macro_gap 0 0] \
-  "macro gap L1 L2" [macro_gap 1 2] \
-  "macro gap L3" [macro_gap 3 3]]
+if {$lanes == 2} {
+  set regions [list \
+    "band 01" [list $core_left [lindex $macro_row(0) 3] $core_right [lindex $macro_row(1) 1]] \
+    "north band" [list $core_left [lindex $macro_row(1) 3] [lindex $keepout 0] $core_top] \
+    "east strip L0" [list $macro_right $core_bottom $core_right [lindex $macro_row(0) 3]] \
+    "east strip L1" [list $macro_right [lindex $macro_row(1) 1] $core_right [lindex $macro_row(1) 3]] \
+    "west channel L0" [list $core_left $core_bottom $macro_left [lindex $macro_row(0) 3]] \
+    "west channel L1" [list $core_left [lindex $macro_row(1) 1] $macro_left [lindex $macro_row(1) 3]] \
+    "macro gap L0" [macro_gap 0 0] \
+    "macro gap L1" [macro_gap 1 1]]
+} else {
+  set regions [list \
+    "band 01" [list $core_left [lindex $macro_row(0) 3] $core_right [lindex $macro_row(1) 1]] \
+    "band 23" [list $core_left [lindex $macro_row(2) 3] $core_right [lindex $macro_row(3) 1]] \
+    "north band" [list $core_left [lindex $macro_row(3) 3] [lindex $keepout 0] $core_top] \
+    "east strip L0" [list $macro_right $core_bottom $core_right [lindex $macro_row(0) 3]] \
+    "east strip L1 L2" [list $macro_right [lindex $macro_row(1) 1] $core_right [lindex $macro_row(2) 3]] \
+    "east strip L3" [list $macro_right [lindex $macro_row(3) 1] $core_right [lindex $macro_row(3) 3]] \
+    "west channel L0" [list $core_left $core_bottom $macro_left [lindex $macro_row(0) 3]] \
+    "west channel L1 L2" [list $core_left [lindex $macro_row(1) 1] $macro_left [lindex $macro_row(2) 3]] \
+    "west channel L3" [list $core_left [lindex $macro_row(3) 1] $macro_left [lindex $macro_row(3) 3]] \
+    "macro gap L0" [macro_gap 0 0] \
+    "macro gap L1 L2" [macro_gap 1 2] \
+    "macro gap L3" [macro_gap 3 3]]
+}
 set row_boxes [lmap row [$block getRows] { box [$row getBBox] }]
 dict for {name region} $regions {
   set room 0.0

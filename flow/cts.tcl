@@ -93,6 +93,7 @@ while {[llength $queue]} {
 # and each 500 um of wire counts as 0.1 ns of miss. A tap takes a macro only
 # while it drives fewer than eight loads.
 set advance 0.40
+if {[info exists ::env(FLOW_SETTINGS)]} { source $::env(FLOW_SETTINGS) }
 set taps {}
 foreach net $ungated {
   foreach iterm [$net getITerms] {

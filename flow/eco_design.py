@@ -14,6 +14,7 @@ def main():
                         help="period and target of a clock, for a speed grade")
     parser.add_argument("--sdc", action="append", default=[],
                         help="constraints of the flow, for a speed grade")
+    parser.add_argument("--spec", help="specification of a derivative")
     arguments = parser.parse_args()
 
     with open(arguments.design) as handle:
@@ -41,6 +42,8 @@ def main():
         parser.error(f"no such clock in {arguments.design}: {', '.join(periods)}")
     if arguments.sdc:
         design["flow"]["sdc"] = arguments.sdc
+    if arguments.spec:
+        design["spec"] = arguments.spec
 
     with open(arguments.out, "w") as handle:
         json.dump(design, handle, indent=2)

@@ -23,6 +23,7 @@ set site_width 0.48
 set row_height 3.78
 set core_width 1825.44
 set core_height 1217.16
+if {[info exists ::env(FLOW_SETTINGS)]} { source $::env(FLOW_SETTINGS) }
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -52,8 +53,12 @@ foreach layer [[$db getTech] getLayers] {
 # macro rows
 # Lane k has its position macro west and its trim macro east, in row Lk.
 # Rows L0 and L2 are mirrored so that their pins face north, L1 and L3 face
-# south, and L1 sits back to back with L2.
-set macro_height 118.78
+# south, and L1 sits back to back with L2. At two lanes L1 ends at the
+# keep-out.
+set position_master [$db findMaster [lindex $macro_names 0]]
+set trim_master [$db findMaster [lindex $macro_names 1]]
+set macro_height [microns [$position_master getHeight]]
+set lanes [expr {[llength [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]] / 2}]
 
 # channels
 # Nets between the bands can only cross a macro row beside it or between its
@@ -61,16 +66,23 @@ set macro_height 118.78
 # alone overflowed at global route.
 set west_channel 110.0
 set macro_gap 100.0
-set band_height [snap [expr {($keepout_bottom - $core_bottom - 4 * $macro_height) / 2.0}] $row_height]
-set row_bottoms [list \
-  $core_bottom \
-  [expr {$core_bottom + $macro_height + $band_height}] \
-  [expr {$core_bottom + 2 * $macro_height + $band_height}] \
-  [expr {$keepout_bottom - $macro_height}]]
-set row_orients {MX R0 MX R0}
+if {$lanes == 4} {
+  set band_height [snap [expr {($keepout_bottom - $core_bottom - 4 * $macro_height) / 2.0}] $row_height]
+  set row_bottoms [list \
+    $core_bottom \
+    [expr {$core_bottom + $macro_height + $band_height}] \
+    [expr {$core_bottom + 2 * $macro_height + $band_height}] \
+    [expr {$keepout_bottom - $macro_height}]]
+  set row_orients {MX R0 MX R0}
+} elseif {$lanes == 2} {
+  set row_bottoms [list $core_bottom [expr {$keepout_bottom - $macro_height}]]
+  set row_orients {MX R0}
+} else {
+  error "no macro rows for $lanes lanes"
+}
 set macro_left [expr {$core_left + [snap $west_channel $site_width]}]
 
-set position_width [microns [[$db findMaster RM_IHPSG13_1P_256x32_c2_bm_bist] getWidth]]
+set position_width [microns [$position_master getWidth]]
 set placed 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -86,7 +98,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus FIRM
   incr placed
 }
-if {$placed != 8} { error "found $placed lane macros, expected 8" }
+if {$placed != 2 * $lanes} { error "found $placed lane macros for $lanes lanes" }
 
 # macro halos
 # Rows stop two rows above and below a macro and eight sites beside it, so
@@ -130,7 +142,7 @@ if {[llength [concat $north $west $east $south]] != [llength [$block getBTerms]]
   error "a port has no side"
 }
 set trim_right [expr {$macro_left + ceil(($position_width + $macro_gap) / $site_width) * $site_width \
-  + [microns [[$db findMaster RM_IHPSG13_1P_256x64_c2_bm_bist] getWidth]]}]
+  + [microns [$trim_master getWidth]]}]
 
 # AHB and clocks over the control port in the middle of the north band,
 # inertial and monopulse beside the engine, the weight stream below the

@@ -12,7 +12,9 @@ endif
 # views as sign-off reads them, platform copies first
 KIT := $(PDK_ROOT)/ihp-sg13g2
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
-MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+MACROS ?= RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+MACRO_NAMES := $(MACROS)
+export MACRO_NAMES
 view = $(firstword $(wildcard $(PLATFORM)/$(1)/$(2) $(KIT)/libs.ref/sg13g2_sram/$(1)/$(2)))
 SLOW_LIBS := $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib) \
 	$(foreach macro,$(MACROS),$(call view,lib,$(macro)_slow_1p08V_125C.lib))

@@ -14,7 +14,9 @@ proc view {folder file} {
 
 set tech_lef [view lef sg13g2_tech.lef]
 set cell_lef [view lef sg13g2_stdcell.lef]
+# the derivative names its own macros
 set macro_names {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+if {[info exists ::env(MACRO_NAMES)]} { set macro_names $::env(MACRO_NAMES) }
 set macro_lefs [lmap name $macro_names { view lef $name.lef }]
 
 set corner_cells {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C}

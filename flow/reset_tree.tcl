@@ -6,43 +6,50 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set stage2 [$block findNet u_core_reset.reset_stage2]
-if {$stage2 eq "NULL"} { error "reset tree: no net u_core_reset.reset_stage2" }
-set select ""
-foreach iterm [$stage2 getITerms] {
-  if {[$iterm isInputSignal] && [string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
-    set select [$iterm getInst]
-  }
-}
-if {$select eq ""} { error "reset tree: the core reset's test-mode select was not found" }
-set root [[$select findITerm X] getNet]
-
-# loads behind the synthesis buffers
-set buffers {}
-set loads {}
-set queue [list $root]
-while {[llength $queue]} {
-  set queue [lassign $queue net]
+# test-mode select behind a reset register
+proc reset_select {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} { error "reset tree: no net $name" }
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend buffers [$inst getName]
-      lappend queue [[$inst findITerm X] getNet]
-    } else {
-      lappend loads $iterm
+    if {[$iterm isInputSignal] && [string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
     }
   }
+  error "reset tree: the test-mode select of $name was not found"
 }
+
+# loads behind the synthesis buffers
 # An unmatched name would make the command strip every buffer of the
 # design, so the count is checked.
 proc buffer_count {} {
   llength [lmap inst [[ord::get_db_block] getInsts] { expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] ? 1 : [continue]} }]
 }
-set before [buffer_count]
-if {[llength $buffers]} { remove_buffers {*}$buffers }
-if {$before - [buffer_count] != [llength $buffers]} { error "reset tree: buffers other than the reset's were removed" }
-puts "reset tree: [llength $loads] loads, [llength $buffers] synthesis buffers taken out"
+proc reset_loads {root} {
+  set buffers {}
+  set loads {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend buffers [$inst getName]
+        lappend queue [[$inst findITerm X] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  set before [buffer_count]
+  if {[llength $buffers]} { remove_buffers {*}$buffers }
+  if {$before - [buffer_count] != [llength $buffers]} { error "reset tree: buffers other than the reset's were removed" }
+  puts "reset tree: [llength $loads] loads, [llength $buffers] synthesis buffers taken out"
+  return $loads
+}
+
+set select [reset_select u_core_reset.reset_stage2]
+set loads [reset_loads [[$select findITerm X] getNet]]
 
 # synchronizer at the centre of its loads
 set sum_x 0.0
@@ -74,33 +81,36 @@ proc split_groups {points size} {
 }
 
 # buffer levels from the leaves up
-set points [lmap iterm $loads {
-  lassign [[$iterm getInst] getLocation] x y
-  list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}]
-set level 0
-set inserted 0
-set tree {}
-while {[llength $points] > 1} {
-  set cell [expr {$level ? ([llength $points] > 8 ? "sg13g2_buf_8" : "sg13g2_buf_16") : "sg13g2_buf_4"}]
-  set next {}
-  foreach group [split_groups $points 8] {
-    set x [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]] / double([llength $group]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]))}]
-    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [lmap point $group { lindex $point 2 }]] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name core_reset_buffer_$inserted -net_name core_reset_$inserted]
-    lappend next [list $x $y "[get_full_name $buffer]/A"]
-    lappend tree $buffer
-    incr inserted
-  }
-  set points $next
-  incr level
-}
-puts "reset tree: $inserted buffers in $level levels, [llength $points] on the root net"
-
 # The tree is held as built. Setup and electrical repair would otherwise
 # resize its buffers down and buffer its nets again, which strung up to
 # fifteen buffers between the synchronizer and a register.
-set_dont_touch $tree
-foreach buffer $tree { set_dont_touch [get_nets -of_objects [get_pins [get_full_name $buffer]/X]] }
+proc build_reset_tree {loads prefix} {
+  set dbu $::dbu
+  set points [lmap iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }]
+  set level 0
+  set inserted 0
+  set tree {}
+  while {[llength $points] > 1} {
+    set cell [expr {$level ? ([llength $points] > 8 ? "sg13g2_buf_8" : "sg13g2_buf_16") : "sg13g2_buf_4"}]
+    set next {}
+    foreach group [split_groups $points 8] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]))}]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [lmap point $group { lindex $point 2 }]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name ${prefix}_buffer_$inserted -net_name ${prefix}_$inserted]
+      lappend next [list $x $y "[get_full_name $buffer]/A"]
+      lappend tree $buffer
+      incr inserted
+    }
+    set points $next
+    incr level
+  }
+  puts "reset tree: $inserted buffers in $level levels, [llength $points] on the root net"
+  set_dont_touch $tree
+  foreach buffer $tree { set_dont_touch [get_nets -of_objects [get_pins [get_full_name $buffer]/X]] }
+}
+build_reset_tree $loads core_reset

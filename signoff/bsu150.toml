@@ -1,4 +1,4 @@
-include = ["signoff/bsu150.limits.toml", "signoff/bsu150_modes.toml", "signoff/bsu_setup.toml", "signoff/power_sources.toml"]
+include = ["signoff/bsu150.limits.toml", "signoff/bsu150_modes.toml", "signoff/bsu_macros.toml", "signoff/bsu_setup.toml", "signoff/power_sources.toml"]
 name = "bsu150"
 design = "build/bsu150/design.json"
 patience = 4

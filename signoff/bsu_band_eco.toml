@@ -1,4 +1,4 @@
-include = ["signoff/bsu.limits.toml", "signoff/bsu_modes.toml", "signoff/bsu_setup.toml", "signoff/power_sources.toml"]
+include = ["signoff/bsu.limits.toml", "signoff/bsu_modes.toml", "signoff/bsu_macros.toml", "signoff/bsu_setup.toml", "signoff/power_sources.toml"]
 name = "bsu-band_eco"
 design = "build/eco/design.json"
 patience = 4

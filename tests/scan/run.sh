@@ -21,8 +21,10 @@ done
 liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 cell_verilog=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-macros="$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v
-        $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+macros="$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+for macro in ${MACRO_NAMES:-RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}; do
+  macros="$macros $sram/$macro.v"
+done
 for file in $liberty $macros $cell_verilog/sg13g2_udp.v $cell_verilog/sg13g2_stdcell.v; do
   [ -s "$file" ] || fail "$file is missing"
 done

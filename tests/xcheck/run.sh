@@ -24,9 +24,9 @@ case $kind in
     source_dir=${2:-rtl}
     work=${3:-build/dft/xcheck/rtl}
     mkdir -p "$work"
-    python3 - "$source_dir" > "$work/design.f" <<'EOF' || fail "design.json cannot be read"
+    python3 - "$source_dir" "${DESIGN_FILE:-design.json}" > "$work/design.f" <<'EOF' || fail "${DESIGN_FILE:-design.json} cannot be read"
 import json, sys
-for path in json.load(open("design.json"))["files"]:
+for path in json.load(open(sys.argv[2]))["files"]:
     print(path.replace("rtl/", sys.argv[1].rstrip("/") + "/", 1))
 EOF
     echo tb/models/sg13g2_slgcp_1.v >> "$work/design.f"
@@ -44,8 +44,9 @@ esac
 {
   echo "-DFUNCTIONAL"
   echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  echo "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
-  echo "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+  for macro in ${MACRO_NAMES:-RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}; do
+    echo "$sram/$macro.v"
+  done
   cat "$work/design.f"
   echo tests/xcheck/xcheck_tb.sv
 } > "$work/files.f"
