@@ -416,11 +416,12 @@ replaces the band settings check of the scoreboard, changes what the ``cases`` r
 writes at word 60, and adds the run ``+test=band_change +seed=1`` with its schedule
 ``tb/data/band_change.hex``. The reference model gives both rules in ``model/lanes.py``, which
 ``model/test_lanes.py`` checks. The bench is built from a copy of the repository, which needs ``model/`` for
-the check of the engine schedules::
+the check of the engine schedules. ``SIMULATE`` holds the simulator's command, as the make variable
+``BENCH_SIMULATE`` in ``tools/tools.mk`` gives it::
 
    mkdir SCRATCH && cp -r rtl tb constraints design.json model eco SCRATCH/
    cd SCRATCH && patch -p1 < eco/tb.patch && patch -p1 < eco/rtl.patch
-   BENCH_BUILD=SCRATCH/build SIMULATE="poppy sim" tb/run_bench.sh
+   BENCH_BUILD=SCRATCH/build SIMULATE="$BENCH_SIMULATE" tb/run_bench.sh
 
 Band settings check
 ~~~~~~~~~~~~~~~~~~~
