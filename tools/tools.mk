@@ -13,8 +13,8 @@ SIMULATOR := poppy
 TOOL_VERSIONS := $(BUILD_DIR)/stamps/tools.txt
 $(TOOL_VERSIONS): FORCE
 	@mkdir -p $(@D)
-	@{ $(SYNTHESIS) --version; $(LAYOUT_TOOL) --version; $(EQUIVALENCE) --version; } 2>&1 | grep -v '^generated-by' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { $(SYNTHESIS) --version; $(LAYOUT_TOOL) --version; $(EQUIVALENCE) --version; } 2>&1 \
+		| grep -v '^generated-by' > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # $(call synthesize,OUTPUT_DIR,SOURCES)
 synthesize = $(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(1) $(2) > $(1)/synth.log 2>&1 \
