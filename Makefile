@@ -31,6 +31,7 @@ help:
 model-test:
 	python3 model/test_filter.py
 	python3 model/test_lanes.py
+	python3 model/test_lanes2.py
 
 unit-tests:
 	tests/engine/run.sh

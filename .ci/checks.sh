@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
 # each step runs even when an earlier one failed; the summary line counts them
+# Steps in one lane run in order, and the lanes run side by side. Each lane's
+# steps share sources or build folders, and no two lanes write the same ones.
 set -u
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
-passed=0
-failed=0
-failed_steps=()
+rm -f build/ci/*.result
 
 step() {
     local name=$1
@@ -15,56 +15,65 @@ step() {
     local start=$SECONDS
     echo "=== $name: $*"
     if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
+        echo "PASS $name $((SECONDS - start))" > "build/ci/$name.result"
         echo "PASS $name ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failed_steps+=("$name")
+        echo "FAIL $name $((SECONDS - start))" > "build/ci/$name.result"
         echo "FAIL $name ($((SECONDS - start)) s)"
-        tail -30 "$log"
+        tail -30 "$log" | sed "s/^/$name: /"
     fi
 }
 
-# tools that the checks need
+# tools that the checks need, and the patched sources that several lanes read
 step tools tools/check_tools.sh
+step sources make eco-sources eco-design grade-sources bsu2-sources bsu2-design
 
-# reference model and unit benches
-step model make model-test
-step unit_engine tests/engine/run.sh
-step unit_datapath tests/datapath/run.sh
-step unit_control tests/control/run.sh
+# reference model, unit benches and the testbench in both simulators
+lane_function() {
+    step model make model-test
+    step unit_engine tests/engine/run.sh
+    step unit_datapath tests/datapath/run.sh
+    step unit_control tests/control/run.sh
+    step bench make bench
+}
 
-# sign-off of the sources
-step function_signoff signoff run signoff/bsu.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+# sign-off of the sources of release 1.0 and of the two-lane derivative
+lane_signoff() {
+    step function_signoff signoff run signoff/bsu.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+    step bsu2 make bsu2-ci
+}
 
-# testbench in both simulators
-step bench make bench
+# releases 1.1 to 1.3: lock, design and bench of each patched copy, the bank load check with its bad copy,
+# the correction's band_change trials with a bad end, and the regeneration-ceiling bench against release 1.2's RTL
+lane_releases() {
+    step eco_signoff signoff run signoff/bsu_band_eco.toml --only lock,design,bench --out build/ci/eco
+    step grade make grade-ci
+    step band_load make band-load-check band-load-check-bad
+    step band_change make band-change-lead band-change-lead-bad
+    step regen make regen-ci
+    step regen_bench make regen-bench regen-bench-old
+}
 
-# release 1.1: lock, design and bench of the patched copy
-step eco_sources make eco-sources eco-design
-step eco_signoff signoff run signoff/bsu_band_eco.toml --only lock,design,bench --out build/ci/eco
+# trial flows to global placement with their checks, equivalence and early sign-off: release 1.0, whose
+# floorplan gives the derivative its pin order, then the derivative; scan shift through every chain and
+# known outputs after reset, each with its rejected bad input
+lane_flow() {
+    step flow make flow-ci
+    step bsu2_flow make bsu2-flow-ci
+    step defaults make defaults test-defaults
+    step x_check make x-check test-x-check
+    step scan_check make scan-check test-scan-check
+}
 
-# release 1.2: lock, design and bench of the 150 MHz grade (release 1.1's bench with the frame-follow
-# correction), the bank load check with its bad copy, and the correction's band_change trials with a bad end
-step grade make grade-ci
-step band_load make band-load-check band-load-check-bad
-step band_change make band-change-lead band-change-lead-bad
-
-# release 1.3: lock, design and bench of the regeneration-ceiling ECO, and its bench against release 1.2's RTL
-step regen make regen-ci
-step regen_bench make regen-bench regen-bench-old
-
-# trial flow to global placement, its checks, equivalence and early sign-off
-step flow make flow-ci
-step defaults make defaults test-defaults
-
-# scan shift through every chain and known outputs after reset, each with its rejected bad input
-step x_check make x-check test-x-check
-step scan_check make scan-check test-scan-check
+lane_function &
+lane_signoff &
+lane_releases &
+lane_flow &
+wait
 
 echo
-for name in "${failed_steps[@]}"; do
-    echo "failed step: $name"
-done
+passed=$(cat build/ci/*.result | grep -c '^PASS')
+failed=$(cat build/ci/*.result | grep -c '^FAIL')
+grep -h '^FAIL' build/ci/*.result | while read -r _ name _; do echo "failed step: $name"; done
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 20 ]

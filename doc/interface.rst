@@ -117,7 +117,9 @@ program, and its latency is outside the bound.
 The latency from a sample at the port to the first word of the corrected frame at the east port, with
 ``wt_ready`` high, is at most 320 cycles for every sample that arrives at least the minimum sample
 spacing after the previous one. The minimum spacing, and the worst-case latency, are given in the
-attitude engine specification, section Latency.
+attitude engine specification, section Latency. The two-lane derivative's frame of 1,024 cycles raises
+the minimum spacing from 768 to 1,280 cycles (9.6 us), as its specification (Two-lane derivative,
+section Monopulse sample spacing) states with the outcome for closer samples.
 
 Weight stream
 -------------
@@ -152,7 +154,8 @@ cycle loses or repeats no word.
 
 A frame is both beams for all 1,024 elements in 512 words. Word 2i carries beam 0 and word 2i+1 beam 1
 for elements i, 256+i, 512+i and 768+i, in bits 23:0, 47:24, 71:48 and 95:72. With ``wt_ready`` held
-high, the 512 words of a frame leave on 512 consecutive cycles. The array-control block applies a frame
+high, the 512 words of a frame leave on 512 consecutive cycles in releases 1.0 to 1.3, and on every
+other cycle, over 1,024 cycles, in the two-lane derivative. The array-control block applies a frame
 only when the word with ``wt_last`` arrives.
 
 Frames
@@ -283,7 +286,9 @@ receive a zero-wait OKAY.
      - trim tables, 0x8000 + lane x 0x800 + element x 8, +0 for the transmit half and +4 for the receive half
      - through the request FIFO, not posted
 
-Here lane k holds elements 256k to 256k+255 and the element number is taken within the lane.
+Here lane k holds elements 256k to 256k+255 and the element number is taken within the lane. The
+two-lane derivative keeps these addresses: the field named lane is then a group of 256 elements, and
+group g lies in lane g / 2.
 
 Core-space accesses are carried out one at a time and in order. ``hreadyout`` stays low until the core
 has answered. An OKAY to a write means that the write has landed in the register or the memory, and
@@ -430,15 +435,17 @@ Memory test
      - High from the end of a test until the next start or a core reset.
    * - ``mbist_fail[7:0]``
      - out
-     - One flag for each macro, valid while ``mbist_done`` is high. Bits 0 to 3 are the position memories
-       of lanes 0 to 3 and bits 4 to 7 the trim memories.
+     - One flag for each macro, valid while ``mbist_done`` is high. In releases 1.0 to 1.3 bits 0 to 3
+       are the position memories of lanes 0 to 3 and bits 4 to 7 the trim memories. In the two-lane
+       derivative bits 0 and 1 are the position memories of lanes 0 and 1, bits 4 and 5 their trim
+       memories, and bits 2, 3, 6 and 7 read 0.
 
 A start aborts the frame in flight (no ``wt_last``) and clears ``FRAME_EN``. A frame whose last word
 has already been issued to the lanes is not aborted and ends with ``wt_last``. Table accesses from the
 host receive ERROR from the start until the test ends. Register accesses are carried out as usual, so
 ``STATUS`` can be polled. Once the lanes and the table port are idle, every
 macro is held idle for one cycle on each side of each change of its BIST enable, and March C- runs on
-all eight macros in parallel. The test leaves every table word zero, and the host must reload the
+all eight macros in parallel (the four macros of 512 words in the two-lane derivative). The test leaves every table word zero, and the host must reload the
 tables before it sets ``FRAME_EN`` again. A start during a running test is ignored.
 
 Test ports

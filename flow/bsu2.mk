@@ -15,13 +15,13 @@ bsu2_make = FLOW_SETTINGS=flow/settings2.tcl GRADE_FLOORPLAN=flow/pins2.tcl GRAD
 	GRADE_PLACE=flow/place2.tcl GRADE_REPAIR=flow/repair150.tcl \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BSU2_BUILD) RTL_DIR=$(BSU2_SRC)/rtl SDC_NAME=bsu2 MACROS="$(BSU2_MACROS)" \
 	GRADE_INPUTS="$(BSU2_FILES)" FLOW_THREADS=$(BSU2_THREADS) BACKEND_THREADS=$(BSU2_THREADS) \
-	SIGNOFF_CONFIG=signoff/bsu2.toml
+	SIGNOFF_CONFIG=signoff/bsu2.toml ECO=1
 
 ifneq ($(BUILD_DIR),$(BSU2_BUILD))
 
 .PHONY: bsu2-sources bsu2-synth bsu2-floorplan bsu2-place bsu2-route bsu2-final bsu2-gds bsu2-design bsu2-equiv \
 	bsu2-early bsu2-check-floorplan bsu2-check-placed bsu2-ci bsu2-utilization bsu2-crossings bsu2-margins \
-	bsu2-figures bsu2-read-paths bsu2-scan-check bsu2-x-check bsu2-picture bsu2-flow-ci
+	bsu2-figures bsu2-read-paths bsu2-scan-check bsu2-x-check bsu2-picture bsu2-flow-ci bsu2-bench
 
 # release 1.1's sources with the grade's bench, then the derivative's RTL
 # and bench patches
@@ -36,9 +36,10 @@ $(BSU2_SRC)/applied: $(call stamp,bsu2_sources)
 bsu2-sources: $(BSU2_SRC)/applied
 
 # layout stages, each in the derivative's make
-bsu2-synth: $(BSU2_SRC)/applied
+# Release 1.0's floorplan gives the pin order, and every stage reads it.
+bsu2-synth: $(BSU2_SRC)/applied $(BUILD_DIR)/floorplan.odb
 	+$(bsu2_make) $(BSU2_BUILD)/synth/bsu_synth.v
-bsu2-floorplan: bsu2-synth $(BSU2_PIN_SOURCE)
+bsu2-floorplan: bsu2-synth
 	+$(bsu2_make) $(BSU2_BUILD)/stitch.odb
 bsu2-place: bsu2-floorplan
 	+$(bsu2_make) $(BSU2_BUILD)/placed.odb
@@ -77,4 +78,58 @@ bsu2-design: $(BSU2_BUILD)/design.json
 bsu2-ci: $(BSU2_BUILD)/design.json
 	signoff run signoff/bsu2.toml --only lock,design,bench --out build/ci/bsu2
 
+# the derivative's own bench runs: sample spacing at and below 1,280 cycles,
+# memory-test flags with each macro held wrong, band settings bank loads
+bsu2-bench: $(BSU2_SRC)/applied tests/lanes2/run.sh
+	SIMULATE="$(CHECK_SIMULATE)" LANES2_SOURCES=$(BSU2_SRC) tests/lanes2/run.sh build/bsu2_bench
+
+# the project's own figures on the derivative's layout
+bsu2_measure = BUILD_DIR=$(BSU2_BUILD) SDC_NAME=bsu2 MACRO_NAMES="$(BSU2_MACROS)" FLOW_SETTINGS=flow/settings2.tcl \
+	$(call measure,$(1),$(2),$(3))
+BSU2_SIGNOFF := build/signoff/bsu2
+BSU2_EXTRACTED_SPEF = $(firstword $(wildcard $(BSU2_SIGNOFF)/parasitics/typ_1p20V_25C.spef) $(BSU2_BUILD)/final/bsu_final.spef)
+bsu2-figures: $(BSU2_FINAL)
+	$(call bsu2_measure,flow/measure_clock.tcl,$(BSU2_BUILD)/measure_clock.log,clock tree\|^clock skew)
+	$(call bsu2_measure,flow/measure_hold.tcl,$(BSU2_BUILD)/measure_hold.log,hold cells)
+	$(call bsu2_measure,flow/measure_trees.tcl,$(BSU2_BUILD)/measure_trees.log,clock tree\|^reset tree)
+	$(call bsu2_measure,flow/measure_spares.tcl,$(BSU2_BUILD)/measure_spares.log,spares)
+	$(PYTHON_EXE) flow/measure_wns.py --global-route $(BSU2_BUILD)/reports/route_repaired.txt \
+		$(if $(wildcard $(BSU2_SIGNOFF)/report.json),--signoff $(BSU2_SIGNOFF)/report.json,--extracted $(BSU2_BUILD)/reports/final.txt)
+	$(PYTHON_EXE) flow/measure_rc.py --estimate $(BSU2_BUILD)/route_global_slow.spef \
+		--extracted $(BSU2_EXTRACTED_SPEF) --def $(BSU2_BUILD)/final/bsu_final.def
+
+# crossings of row L1 on the global routes, and the read paths of the four
+# macros with their clock arrivals at placement, clock tree, global route
+# and on the final layout
+bsu2-crossings: $(BSU2_FINAL)
+	$(call bsu2_measure,flow/measure_crossings.tcl,$(BSU2_BUILD)/measure_crossings.log,crossings)
+bsu2-read-paths: $(BSU2_FINAL)
+	for stage in place cts global_route final; do \
+		STAGE=$$stage $(call bsu2_measure,flow/read_paths.tcl,$(BSU2_BUILD)/read_paths_$$stage.log,read path) || exit 1; done
+
+# setup margin of each stage
+bsu2-margins: $(BSU2_FINAL)
+	+$(bsu2_make) margins
+
+# scan shift through every chain of the final netlist, and the four-state
+# check of the derivative's sources
+bsu2-scan-check: $(BSU2_FINAL)
+	MACRO_NAMES="$(BSU2_MACROS)" SIMULATE="$(CHECK_SIMULATE)" tests/scan/run.sh $(BSU2_BUILD)/final/bsu_final.v \
+		$(BSU2_BUILD)/scan_chains.txt $(BSU2_BUILD)/dft/scan
+bsu2-x-check: $(BSU2_SRC)/applied
+	MACRO_NAMES="$(BSU2_MACROS)" DESIGN_FILE=$(BSU2_SRC)/design.json SIMULATE="$(CHECK_SIMULATE)" \
+		tests/xcheck/run.sh rtl $(BSU2_SRC)/rtl $(BSU2_BUILD)/dft/xcheck
+
+# layout picture
+bsu2-picture: $(BSU2_BUILD)/final/bsu_final.def
+	PICTURE_DEF=$< PICTURE_PREFIX=$(realpath $(BSU2_BUILD))/final/bsu_final QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -gui -exit flow/picture.tcl > $(BSU2_BUILD)/picture.log 2>&1 \
+		|| { tail -20 $(BSU2_BUILD)/picture.log; exit 1; }
+
+endif
+
+# feed points of the derivative's grid for the static IR-drop check
+ifneq ($(BUILD_DIR),$(BSU2_BUILD))
+signoff/bsu2_power_sources.toml: flow/power_sources.py $(BSU2_BUILD)/final/bsu_final.def
+	$(PYTHON_EXE) flow/power_sources.py --def $(BSU2_BUILD)/final/bsu_final.def --out $@
 endif

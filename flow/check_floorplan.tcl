@@ -141,8 +141,9 @@ foreach row [$block getRows] {
 }
 result "rows in keep-out" $row_shapes 0 [expr {$row_shapes == 0}]
 set top_row $macro_row([expr {$lanes - 1}])
-result "L[expr {$lanes - 1}] top at keep-out" [format "%.2f" [microns [lindex $top_row 3]]] [format "%.2f" [microns [lindex $keepout 1]]] \
-  [expr {[lindex $top_row 3] == [lindex $keepout 1]}]
+set channel [expr {[lindex $keepout 1] - [lindex $top_row 3]}]
+result "L[expr {$lanes - 1}] top below keep-out" [format "%.2f um" [microns $channel]] "0 to 15.12 um" \
+  [expr {$channel >= 0 && $channel <= round(15.12 * $dbu)}]
 
 # utilization
 # Standard-cell area, scan flops in, over the core less the macros and the

@@ -93,6 +93,7 @@ while {[llength $queue]} {
 # and each 500 um of wire counts as 0.1 ns of miss. A tap takes a macro only
 # while it drives fewer than eight loads.
 set advance 0.40
+set advance_slack 0.0
 if {[info exists ::env(FLOW_SETTINGS)]} { source $::env(FLOW_SETTINGS) }
 set taps {}
 foreach net $ungated {
@@ -123,7 +124,7 @@ foreach macro $macros {
 
   set nearest [lsort -real -index 0 [lmap tap $taps {
     lassign $tap tap_net time tap_x tap_y
-    if {$time > $target || $time < $target - 0.3 || [llength [$tap_net getITerms]] > 8} continue
+    if {$time > $target + $advance_slack || $time < $target - 0.3 || [llength [$tap_net getITerms]] > 8} continue
     list [expr {abs($tap_x - $x) + abs($tap_y - $y)}] $tap_net $tap_x $tap_y
   }]]
   set best {}

@@ -20,12 +20,38 @@ set_dont_use $dont_use
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 source flow/stage_timing.tcl
 
+set block [ord::get_db_block]
+
+# nets of the router's remaining violations
+# The router leaves a violation where it gave up, and extraction refuses a
+# short, so those nets are routed again from their guides first.
+set violating {}
+set channel [open $build/reports/route_drc.rpt]
+foreach line [split [read $channel] "\n"] {
+  if {![regexp {^\s*srcs:(.*)} $line -> sources]} continue
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set violating $name 1 }
+  }
+}
+close $channel
+puts "eco: [dict size $violating] nets in the router's remaining violations"
+
+if {[dict size $violating]} {
+  global_route -start_incremental
+  dict for {name -} $violating {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/eco_violations_drc.rpt -verbose 1
+}
+
 # extracted parasitics of the routed database
 read_extracted $build/eco_before.spef
 report_stage eco_before
 
 # cells and connections before the repair
-set block [ord::get_db_block]
 proc cell_state {inst} { list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] }
 proc net_pins {net} { lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }] }
 set cells_before {}
@@ -53,7 +79,8 @@ set taken_up 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]
+}]
   foreach iterm [$net getITerms] {
     if {$changed} break
     set inst [$iterm getInst]
@@ -71,7 +98,18 @@ global_route -end_incremental
 
 # detailed route of the changed nets
 detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
-check_antennas -report_file $build/reports/eco_antennas.rpt
+
+# antenna cures on the detailed routes
+# Diodes go beside the gates of each net that still breaks a rule, and the
+# router takes up those nets again, for three rounds at most.
+set rounds 0
+while {[set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]] && $rounds < 3} {
+  puts "eco: round [incr rounds] of antenna cures for $antennas nets"
+  repair_antennas $antenna_cells -ratio_margin 10
+  detailed_placement
+  global_connect
+  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+}
 write_db $build/eco.odb
 
 read_extracted $build/eco.spef

@@ -23,6 +23,7 @@ set site_width 0.48
 set row_height 3.78
 set core_width 1825.44
 set core_height 1217.16
+set keepout_channel 0.0
 if {[info exists ::env(FLOW_SETTINGS)]} { source $::env(FLOW_SETTINGS) }
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {2 * $row_height}]
@@ -53,8 +54,8 @@ foreach layer [[$db getTech] getLayers] {
 # macro rows
 # Lane k has its position macro west and its trim macro east, in row Lk.
 # Rows L0 and L2 are mirrored so that their pins face north, L1 and L3 face
-# south, and L1 sits back to back with L2. At two lanes L1 ends at the
-# keep-out.
+# south, and L1 sits back to back with L2. At two lanes L1 ends below the
+# keep-out, by a routing channel that the settings may give.
 set position_master [$db findMaster [lindex $macro_names 0]]
 set trim_master [$db findMaster [lindex $macro_names 1]]
 set macro_height [microns [$position_master getHeight]]
@@ -75,7 +76,7 @@ if {$lanes == 4} {
     [expr {$keepout_bottom - $macro_height}]]
   set row_orients {MX R0 MX R0}
 } elseif {$lanes == 2} {
-  set row_bottoms [list $core_bottom [expr {$keepout_bottom - $macro_height}]]
+  set row_bottoms [list $core_bottom [expr {$keepout_bottom - $keepout_channel - $macro_height}]]
   set row_orients {MX R0}
 } else {
   error "no macro rows for $lanes lanes"
@@ -121,6 +122,14 @@ foreach row [$block getRows] {
   if {$count > 0} {
     odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $count $spacing
   }
+}
+
+# A row whose top edge meets the keep-out and that lies wholly under it
+# has its top rail in the keep-out's routing blockage, where no via stack
+# reaches it, so the row goes.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {abs([$box yMax] - $keepout_y) <= 1 && [$box xMin] >= $keepout_x} { odb::dbRow_destroy $row }
 }
 
 # pins by side

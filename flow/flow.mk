@@ -33,12 +33,13 @@ SETUP := $(BUILD_DIR)/setup/cells.tcl $(BUILD_DIR)/setup/rc.tcl $(BUILD_DIR)/set
 
 # content stamps
 # A stage runs again when the checksum of its inputs changes, whatever
-# their dates. The stamp is rewritten only when its content differs.
+# their dates. The stamp is rewritten only when its content differs, from
+# a file of the make's own, so that makes side by side may check it.
 stamp = $(BUILD_DIR)/stamps/$(1).sum
 $(BUILD_DIR)/stamps/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(filter-out FORCE,$^) > $$new && \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 FORCE:
 
 include tools/tools.mk

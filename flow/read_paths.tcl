@@ -57,8 +57,14 @@ foreach macro [$block getInsts] {
   set slack [get_property $path slack]
   set end [get_property $path endpoint]
   set capture [get_full_name [get_cells -of_objects $end]]
-  set launch_time [clock_latency [get_pins $name/A_CLK] clk slow]
-  set capture_time [clock_latency [get_pins $capture/CLK] clk slow]
+  if {$stage eq "place"} {
+    # ideal clocks, with the latency set on the macro clock pins
+    set launch_time [expr {-$advance}]
+    set capture_time 0.0
+  } else {
+    set launch_time [clock_latency [get_pins $name/A_CLK] clk slow]
+    set capture_time [clock_latency [get_pins $capture/CLK] clk slow]
+  }
   lappend lines [format "%-8s %-45s %-40s %8.3f %8.3f %8.3f %8.3f" $stage $name [get_full_name $end] \
     $launch_time $capture_time [expr {$capture_time - $launch_time}] $slack]
   incr count

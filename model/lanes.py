@@ -1,7 +1,16 @@
-"""Lane arithmetic: the weight word of one element for one beam, and the band settings that each word
-uses in release 1.0 and in release 1.1."""
+"""Lane arithmetic: the weight word of one element for one beam, the order in which four or two lanes
+read the elements and send their weights, and the band settings that each word uses in release 1.0 and
+in release 1.1."""
 
 from collections import namedtuple
+
+ELEMENTS = 1024
+SLOTS = 4
+SLOT_ELEMENTS = ELEMENTS // SLOTS
+FRAME_WORDS = 512
+
+# a measurement and covariance run occupies the engine for this long, drain included
+MEASUREMENT_CYCLES = 255
 
 
 def signed(value, bits):
@@ -33,25 +42,83 @@ def unpack_trim(word, band):
     return half & 0x3FF, (half >> 10) & 0xFF, (half >> 18) & 0x3F
 
 
-def frame(positions, trims, vectors, scales, beam_band):
+def blocks(lanes):
+    """Blocks of 256 elements that each lane holds, one word slot each."""
+    if lanes not in (1, 2, 4):
+        raise ValueError(f"{lanes} lanes do not divide the {SLOTS} word slots")
+    return SLOTS // lanes
+
+
+def lane_reads(lane, lanes=4):
+    """Elements in the order in which a lane reads them. A lane holds a run of 1,024 / lanes elements and
+    reads its blocks in turn, one element of each for every index (the two halves alternate at two lanes);
+    each read serves both beams."""
+    count = blocks(lanes)
+    return [SLOT_ELEMENTS * (count * lane + block) + index
+            for index in range(SLOT_ELEMENTS) for block in range(count)]
+
+
+def lane_weights(lane, lanes=4):
+    """(element, beam, slot) of each weight that a lane sends, in order, one a cycle: for each index both
+    beams, and for each beam one weight of every block."""
+    count = blocks(lanes)
+    return [(SLOT_ELEMENTS * (count * lane + block) + index, beam, count * lane + block)
+            for index in range(SLOT_ELEMENTS) for beam in (0, 1) for block in range(count)]
+
+
+def frame_cycles(lanes=4):
+    """Cycles of a frame with wt_ready high: every lane sends one weight a cycle."""
+    return FRAME_WORDS * blocks(lanes)
+
+
+def frame_span(lanes=4):
+    """Cycles from the transfer of wt_first to that of wt_last, both counted."""
+    return (FRAME_WORDS - 1) * blocks(lanes) + 1
+
+
+def sample_spacing(lanes=4):
+    """Minimum monopulse sample spacing: the corrected frame, then the measurement run, in 256-cycle steps."""
+    return -(-(frame_cycles(lanes) + MEASUREMENT_CYCLES) // 256) * 256
+
+
+def frame(positions, trims, vectors, scales, beam_band, lanes=4):
     """positions, trims: 1,024 table words by element; vectors: ((u0, v0), (u1, v1));
-    scales: band scale by band (transmit, receive); beam_band: band of each beam.
-    Returns the 512 words of a frame, word 2i + b for beam b."""
-    words = []
-    for index in range(256):
-        for beam in (0, 1):
+    scales: band scale by band (transmit, receive); beam_band: band of each beam; lanes: 4 or 2.
+    Returns the 512 words of a frame, word 2i + b for beam b, packed from the lanes' weights in their
+    order, so that slot s carries element 256s + i at every lane count."""
+    words = [0] * FRAME_WORDS
+    count = blocks(lanes)
+    for lane in range(lanes):
+        for position, (element, beam, slot) in enumerate(lane_weights(lane, lanes)):
             u, v = vectors[beam]
             band = beam_band[beam]
-            word = 0
-            for lane in range(4):
-                element = 256 * lane + index
-                x, y, enable = unpack_position(positions[element])
-                phase_trim, delay_trim, gain_trim = unpack_trim(trims[element], band)
-                value = weight(x, y, enable, u, v, scales[band], phase_trim, delay_trim,
-                               gain_trim)
-                word |= value << (24 * lane)
-            words.append(word)
+            x, y, enable = unpack_position(positions[element])
+            phase_trim, delay_trim, gain_trim = unpack_trim(trims[element], band)
+            value = weight(x, y, enable, u, v, scales[band], phase_trim, delay_trim, gain_trim)
+            words[position // count] |= value << (24 * slot)
     return words
+
+
+def corrected_frames(samples, commit_delay, start_delay, lanes=4):
+    """First word of the corrected frame of each monopulse sample, or None for a sample whose solution a
+    newer one replaced before its frame started. Only measurement solutions start frames here: one that
+    commits while a frame started by an earlier one is in flight waits for its end, and a frame starts with
+    the newest solution. The first word leaves start_delay cycles after the commit, and that of a frame
+    that waited one frame length after the first word of the frame before."""
+    length = frame_cycles(lanes)
+    commits = [sample + commit_delay for sample in samples]
+    firsts = [None] * len(samples)
+    previous_first = None
+    number = 0
+    while number < len(samples):
+        first = commits[number] + start_delay
+        if previous_first is not None and first < previous_first + length:
+            first = previous_first + length
+        newest = max(index for index in range(len(samples)) if commits[index] + start_delay <= first)
+        firsts[newest] = first
+        previous_first = first
+        number = newest + 1
+    return firsts
 
 
 # band settings as the registers hold them: CTRL.BEAM_BAND as (beam 0, beam 1), then both scales

@@ -1,4 +1,4 @@
-include = ["signoff/bsu2.limits.toml", "signoff/bsu2_modes.toml", "signoff/bsu2_macros.toml", "signoff/bsu_setup.toml", "signoff/bsu2_power_sources.toml"]
+include = ["signoff/bsu2.limits.toml", "signoff/bsu2_modes.toml", "signoff/bsu2_setup.toml", "signoff/bsu_setup.toml", "signoff/bsu2_power_sources.toml"]
 name = "bsu2"
 design = "build/bsu2/design.json"
 patience = 4

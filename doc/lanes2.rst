@@ -1,0 +1,186 @@
+Two-lane derivative
+===================
+
+The two-lane derivative (``bsu2``, release 1.4) is release 1.1's function with ``LANES`` = 2 at
+133 MHz, for terminals that accept a frame in 7.7 us in exchange for a smaller die. It keeps release
+1.1's port list, register map, output word layout, resets, clocks, modes and port budgets, so the chip
+wires it as it wires release 1.1. Its memories are four 512-word macros in place of eight 256-word
+ones, and it has an outline of its own. Its sources are release 1.1's with ``eco/lanes2.patch``, and
+its bench is the 150 MHz grade's (release 1.1's with the frame-follow correction) with
+``eco/tb_lanes2.patch``. Both patches are applied by make to a copy in ``build/bsu2/src``. Its sign-off
+level is ``bsu2`` (``signoff/bsu2.toml``).
+
+Lanes and memories
+------------------
+
+Each lane owns one position macro and one trim macro. The half of a lane's elements is bit 8 of the
+macro address, and the element within the half is bits 7:0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Wrapper
+     - Size (um)
+     - Area (um2)
+     - Contents
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - ``bsu_sram_512x32``
+     - 416.64 x 191.34
+     - 79,720
+     - position and flags of the lane's 512 elements
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - ``bsu_sram_512x64``
+     - 784.48 x 191.34
+     - 150,103
+     - transmit and receive trims of the lane's 512 elements
+
+Lane 0 serves elements 0 to 511 and fills slots 0 and 1 of each output word, lane 1 serves elements
+512 to 1,023 and fills slots 2 and 3. The output word stays as in release 1.1: word 2e + b carries beam
+b of elements e, 256 + e, 512 + e and 768 + e in slots 0 to 3. A lane reads one half of its elements
+on each read, the halves alternating, and each read gives both beams. A lane therefore reads once every
+other cycle, and the free cycle goes to the table port as before. The packer completes a word from two
+lane pushes, so the 512 words of a frame leave on every other cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Derivative
+   * - Frame with ``wt_ready`` high
+     - 512 cycles (3.84 us)
+     - 1,024 cycles (7.68 us)
+   * - Frame figure, ``wt_first`` to ``wt_last`` transfer inclusive
+     - 512
+     - 1,023
+   * - Frame start to the first word, from idle
+     - 14 cycles
+     - 16 cycles
+   * - Regeneration ceiling
+     - 2,666 cycles
+     - 2,666 cycles
+   * - Memory test
+     - eight macros of 256 words
+     - four macros of 512 words, 5,140 cycles (38.6 us)
+
+A frame that follows another at once starts 1,024 cycles after it, since the last read of a frame
+already fetches the first half of element 0. An abort by a measurement solution costs one empty slot,
+because every word boundary follows a read.
+
+Table port
+----------
+
+The host's view of the tables is unchanged. A table address 0x4000 + g x 0x400 + i x 4 (position) or
+0x8000 + g x 0x800 + i x 8 (trim) names element 256g + i as in release 1.1. Group g belongs to lane g / 2,
+and its half is g mod 2, which becomes bit 8 of the macro address. A table access takes the free read
+cycle of its lane.
+
+Memory test
+-----------
+
+March C- runs on the four macros in parallel over addresses 0 to 511, with every macro idle for one
+cycle on each side of each change of its ``A_BIST_EN``. The wrappers assert that idle cycle. The
+output ``mbist_fail`` keeps eight bits, and ``STATUS`` bits 15:8 follow it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``mbist_fail`` bit
+     - Macro
+   * - 0, 1
+     - position memory of lane 0, lane 1
+   * - 2, 3
+     - none, reads 0
+   * - 4, 5
+     - trim memory of lane 0, lane 1
+   * - 6, 7
+     - none, reads 0
+
+Monopulse sample spacing
+------------------------
+
+Latency is counted as in release 1.0, from the monopulse sample to the first word of the frame that
+the measurement solution starts, and must be at most 320 cycles. A measurement solution does not abort
+a frame that a measurement solution started, so the bound holds only while the corrected frame of one
+sample has ended before the next solution commits. With the frame of 1,024 cycles and the 255 cycles
+of the measurement program, samples must be at least 1,280 cycles (9.6 us) apart, against 768 cycles
+for release 1.1.
+
+A sample that arrives closer waits, as at four lanes. Its frame starts when the frame in flight ends,
+so its latency exceeds the bound by about the shortfall of the spacing, and in a run of such samples
+the latency grows by that shortfall with each sample. The chip must keep the samples 1,280 cycles
+apart. The bench derives the spacing of its counted samples and the trial lengths of its latency and
+band-change runs from the frame length, keeps one run at exactly 1,280 cycles and checks the outcome of
+a run below it (Verification plan, section Two-lane derivative).
+
+Timing
+------
+
+The 512-word macros read about 1.25 ns slower than the 256-word ones (6.38 to 6.56 ns at the slow
+corner, 6.89 ns with the 5% late derate). The read data goes straight into a register at the macro's
+pin edge, as in release 1.0, and no multicycle path is used, because a table read in the free cycle
+changes the macro output. With balanced clocks the read path would keep about 0.3 ns after the 0.2 ns
+uncertainty and the register's setup time. The clock tree stage therefore gives each macro a clock
+buffer of its own on an early tap of the ``clk`` tree, which brings its clock pins ahead of the
+registers that take or drive its data. Placement times the read paths with the macro clocks set 0.5 ns
+early. The same advance clears the macros' input hold at the fast corner and takes it from the register
+to macro input paths, whose address had over 5.5 ns to spare. The derivative cannot be a 150 MHz grade
+with these macros, because the derated read alone exceeds 6.667 ns.
+
+The constraints are ``constraints/bsu2_func.sdc``, ``constraints/bsu2_shift.sdc`` and
+``constraints/bsu2_common.sdc``: release 1.0's clocks, port budgets, crossing bound and exceptions,
+which hold for the derivative unchanged. They hold no exception inside one clock.
+
+Floorplan
+---------
+
+The outline is 1.5:1 with the process-monitor keep-out in the north-east corner (one fifth of the core
+width by one quarter of its height), and the pins lie on release 1.0's sides in release 1.0's order
+along each side. The pin placer puts the pins on the smaller outline, and its slots on each side are
+then given to the pins in the order of release 1.0's floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region, south to north
+     - Content
+   * - row L0 at the south core edge, mirrored so its pins face north
+     - lane 0 macros, position west and trim east
+   * - band 01, the full core width
+     - lane logic, attitude engine's register file and the engine's overflow beside the west channel
+   * - row L1, pins facing south, top edge at the keep-out
+     - lane 1 macros
+   * - north band, west of the keep-out
+     - attitude engine, control port, FIFOs and registers under the AHB pins
+   * - east strip beside the rows
+     - packer and output stage at the east pins below the keep-out, memory test, table bus
+
+The rows keep release 1.0's spacing: they start 110 um east of the west core edge, with a gap of
+100 um between the position and trim macros, so a row is 1,411 um long and row L1 reaches under the
+keep-out. Nets between the north band and band 01 cross row L1 in the west channel, in the gap, on
+Metal5 over the macros or in the east strip. The row directly below the keep-out east of row L1 is
+removed, because its top rail lies in the keep-out's routing blockage, where no via stack reaches it.
+Spare clusters stand on a grid of 120 by 113.4 um, so that every register has one within 150 um. The
+supply grid, clock structure and IR-drop method are release 1.0's.
+
+The outline was set from the first synthesis, 30,053 cells (6,650 registers) against the planned
+30,468, and its area after scan and the synthesis buffers, 655,254 um2 of standard cells on the stitched
+design. The starting utilization measured by ``make bsu2-utilization`` (``flow/measure_utilization.tcl``)
+is 53.31% against 53% within 0.50%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Die
+     - 1,648.32 x 1,103.76 um, 1,819,349 um2
+   * - Core
+     - 1,632.96 x 1,088.64 um (3,402 sites by 288 rows), 1,777,706 um2
+   * - Keep-out
+     - 326.4 x 272.16 um from the north-east core corner
+   * - Macros
+     - 459,646 um2
+   * - Standard cells at the start (stitched)
+     - 655,254 um2, 53.31% of the core less macros and keep-out
