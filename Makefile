@@ -22,7 +22,7 @@ help:
 	@echo "x-check           control outputs known after reset, four-state, from an unknown start"
 	@echo "ci                what continuous integration runs"
 	@echo "signoff           every stage to GDS and the whole sign-off runs: release 1.0, the 1.1 ECO, the 150 MHz grade"
-	@echo "                  and its metal-only ECO (release 1.3)"
+	@echo "                  and its metal-only ECO (release 1.3), the two-lane derivative (bsu2)"
 	@echo "views             hand-off views: LEF, Liberty by corner, netlist, SPEF, SDC, GDS"
 	@echo "check-views       every view read back: LEF and Liberty timed, GDS, pins against the netlist"
 	@echo "defaults          cell lists, layer RC, tracks and stage margins for the blocks that follow"
@@ -70,6 +70,7 @@ signoff:
 	$(MAKE) -j2 gds power-sources picture-final views defaults eco-synth eco-gds eco-picture \
 		grade-gds grade-design grade-picture
 	$(MAKE) regen-synth regen-gds regen-design regen-picture
+	$(MAKE) bsu2-gds bsu2-design bsu2-picture signoff/bsu2_power_sources.toml
 	status=0; \
 	signoff run signoff/bsu.toml > build/signoff_bsu.log 2>&1 & release=$$!; \
 	signoff run signoff/bsu150.toml > build/signoff_bsu150.log 2>&1 & grade=$$!; \
@@ -77,14 +78,18 @@ signoff:
 	signoff run signoff/bsu_band_eco.toml > build/signoff_bsu_band_eco.log 2>&1 & eco=$$!; \
 	signoff run signoff/bsu150_regen.toml > build/signoff_bsu150_regen.log 2>&1 & regen=$$!; \
 	wait $$eco || status=1; wait $$regen || status=1; \
-	tail -n 3 build/signoff_bsu.log build/signoff_bsu_band_eco.log build/signoff_bsu150.log build/signoff_bsu150_regen.log; \
+	signoff run signoff/bsu2.toml > build/signoff_bsu2.log 2>&1 || status=1; \
+	tail -n 3 build/signoff_bsu.log build/signoff_bsu_band_eco.log build/signoff_bsu150.log build/signoff_bsu150_regen.log \
+		build/signoff_bsu2.log; \
 	$(MAKE) -k figures compare-paths check-views scan-check x-check || status=1; \
 	$(MAKE) -k eco-figures eco-scan-check eco-x-check || status=1; \
 	$(MAKE) -k grade-figures grade-spares test-grade-spares grade-gating-trial grade-scan-check grade-x-check \
 		band-load-check band-load-check-bad band-load-check-150 band-load-check-150-ratio \
 		band-change-lead band-change-lead-bad || status=1; \
 	$(MAKE) -k regen-figures regen-masks test-mask-diff test-regen-eco regen-bench regen-bench-old \
-		regen-scan-check regen-x-check check-final-defs || status=1; \
+		regen-scan-check regen-x-check || status=1; \
+	$(MAKE) -k bsu2-figures bsu2-rc bsu2-skew bsu2-crossings bsu2-read-paths bsu2-margins bsu2-utilization bsu2-check-placed \
+		bsu2-pin-order test-bsu2-pin-order bsu2-bench bsu2-scan-check bsu2-x-check check-final-defs || status=1; \
 	exit $$status
 
 include flow/views.mk

@@ -14,7 +14,9 @@ change, and E10 from the design of its structure. Findings G1 to G17 come from t
 the requirements, made before the grade's layout by a reviewer who had no part in them, partly on a
 trial placement of the grade. Findings H1 to H8 come from the review of the release 1.3 change
 (Release 1.3: regeneration ceiling) against the requirements, made by a reviewer who had no part in
-the change, on its plan and on the first ECO layout that passed sign-off (run h1).
+the change, on its plan and on the first ECO layout that passed sign-off (run h1). Findings D1 to D5
+come from the review of the two-lane derivative's plan (Two-lane derivative) against the requirements,
+made before its RTL by a reviewer who had no part in the plan.
 
 .. list-table::
    :header-rows: 1
@@ -475,3 +477,44 @@ the change, on its plan and on the first ECO layout that passed sign-off (run h1
      - nit
      - The plan describes the cone as built.
      - none new; ``build/bsu150_regen/reports/regen_changes.txt`` lists every gate
+   * - D1
+     - With samples at the released minimum spacing of 768 cycles, a sample's frame runs 1,024 cycles
+       and the next measurement solution may not abort it, so the next first word leaves about 468
+       cycles after its sample and the latency grows by 256 cycles a sample. The inherited latency
+       trials and ``band_change`` break the bound for the same reason.
+     - serious
+     - The derivative's minimum sample spacing is 1,280 cycles (9.6 us), stated in its specification,
+       the interface and the integration notes with the outcome for closer samples. The bench derives
+       its sample spacing and trial lengths from the measured frame length.
+     - ``make bsu2-bench``: 12 samples 1,280 cycles apart within 199 to 205 cycles, four samples 768
+       cycles apart at 199, 455, 711 and 967 cycles; sign-off goal of 320 cycles on ``bsu2`` (run d2,
+       201 cycles)
+   * - D2
+     - A 1,600 um core with a 400 um east strip leaves no west channel and no gap in a row of 1,201 um
+       of macros, so the pointing vectors would detour about 2,200 um, and the engine and control port
+       exceed the smaller north band at 65%.
+     - serious
+     - Release 1.0's row spacing is kept (110 um west channel, 100 um gap), row L1 reaches under the
+       keep-out, the east strip takes the rest, and the placer puts the engine's overflow in band 01.
+       The first layout (run d1) added a routing channel of three rows between row L1 and the keep-out.
+     - First global route of the outline before freeze (run d1) and on the frozen outline (run d2,
+       18 gcell edges 20 tracks over after repair, row L1 crossed by 327 nets in the west channel, 784
+       in the gap, 399 over the macros and 825 in the east strip, ``make bsu2-crossings``); floorplan
+       check on region density, every region at most 61.4% after repair (``make bsu2-check-placed``)
+   * - D3
+     - The cell area was scaled from release 1.0's early estimate, 0.62 mm2, where the first synthesis
+       at two lanes gives about 0.65 mm2 placed.
+     - minor
+     - The outline was set from the first synthesis (30,053 cells) and the stitched area (655,254 um2).
+     - ``make bsu2-utilization``: 53.31% against 53% within 0.50%
+   * - D4
+     - The first word of a frame waits two cycles, not one, for the second half of its elements.
+     - minor
+     - Stated as two cycles: 16 cycles from frame start to the first word, against 14 at four lanes.
+     - the bench's start-delay check and the latency runs of ``make bsu2-bench``
+   * - D5
+     - Four 512-word macros differ from the eight 256-word macros that the requirements name.
+     - minor
+     - None needed: the derivative is its own level with its own specification, which names its
+       macros, and the product keeps its memories.
+     - floorplan check of ``bsu2``: four lane macros of the named kinds (``make bsu2-check-floorplan``)

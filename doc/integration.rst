@@ -554,6 +554,25 @@ remain (run h1):
 ``request_wdata[7]`` has eight loads after the change, the library's limit, so a later fix can add
 no load to it without a buffer.
 
+Two-lane derivative
+-------------------
+
+The two-lane derivative (Two-lane derivative, release 1.4) has release 1.1's ports, registers, clocks,
+resets, budgets and pin order, on a smaller outline of 1,648.32 by 1,103.76 um with the keep-out in the
+north-east corner. Each edge keeps release 1.0's pins in release 1.0's order, at other positions. Its
+RTL is frozen and it has had its first full layout pass. Hand-off views are not yet built and it is not
+yet signed off, so a chip floorplan can take its outline and pin order, and nothing more.
+
+The chip sees these differences:
+
+* A frame takes 1,024 cycles with ``wt_ready`` high, a word on every other cycle.
+* Monopulse samples must be at least 1,280 cycles (9.6 us) apart for the latency bound of 320 cycles.
+  A closer sample waits for the frame that the previous measurement started, so its latency exceeds
+  the bound by the shortfall of the spacing, and in a run of such samples it grows with each sample.
+* ``mbist_fail`` bits 0 and 1 flag the position memories of lanes 0 and 1, bits 4 and 5 their trim
+  memories, and bits 2, 3, 6 and 7 read 0. The memory test takes 5,140 cycles (38.6 us).
+* The host's table addresses are unchanged.
+
 What the chip must check
 ------------------------
 

@@ -149,7 +149,7 @@ then given to the pins in the order of release 1.0's floorplan.
      - lane 0 macros, position west and trim east
    * - band 01, the full core width
      - lane logic, attitude engine's register file and the engine's overflow beside the west channel
-   * - row L1, pins facing south, top edge at the keep-out
+   * - row L1, pins facing south, top edge three rows below the keep-out
      - lane 1 macros
    * - north band, west of the keep-out
      - attitude engine, control port, FIFOs and registers under the AHB pins
@@ -159,8 +159,12 @@ then given to the pins in the order of release 1.0's floorplan.
 The rows keep release 1.0's spacing: they start 110 um east of the west core edge, with a gap of
 100 um between the position and trim macros, so a row is 1,411 um long and row L1 reaches under the
 keep-out. Nets between the north band and band 01 cross row L1 in the west channel, in the gap, on
-Metal5 over the macros or in the east strip. The row directly below the keep-out east of row L1 is
-removed, because its top rail lies in the keep-out's routing blockage, where no via stack reaches it.
+Metal5 over the macros or in the east strip. Row L1 stands three rows (11.34 um) below the keep-out, so
+that its halo forms a routing channel on Metal2 to Metal5 along the keep-out's south edge. With the row
+flush with the keep-out, the nets from the east strip to the north band ran on Metal5 alone between the
+keep-out and the macro's top supply stripe, and the router left shorts there (run d1). The row
+directly below the keep-out east of row L1 is removed, because its top rail lies in the keep-out's
+routing blockage, where no via stack reaches it.
 Spare clusters stand on a grid of 120 by 113.4 um, so that every register has one within 150 um. The
 supply grid, clock structure and IR-drop method are release 1.0's.
 
@@ -179,8 +183,39 @@ is 53.31% against 53% within 0.50%.
    * - Core
      - 1,632.96 x 1,088.64 um (3,402 sites by 288 rows), 1,777,706 um2
    * - Keep-out
-     - 326.4 x 272.16 um from the north-east core corner
+     - 326.88 x 272.16 um from the north-east core corner, on every layer
+   * - Rows L0 and L1
+     - bottom edges at 7.56 and 621.36 um, 110 um from the west core edge
    * - Macros
      - 459,646 um2
    * - Standard cells at the start (stitched)
      - 655,254 um2, 53.31% of the core less macros and keep-out
+
+The first global route of this outline (run d2) ended with 6 gcell edges 6 tracks over their adjusted
+capacity, and with 18 edges 20 tracks over after repair, every one with free tracks. Row L1 is crossed
+by 327 nets in the west channel, 784 in the gap, 399 on Metal5 over the macros and 825 in the east
+strip (``make bsu2-crossings``). After repair every region of the floorplan check is at most 61.4%
+dense (band 01), against 65%.
+
+Clock and reset trees
+---------------------
+
+The ``clk`` tree is built as release 1.0's, with leaf clusters of eight sinks at most. Its 6,474 register
+clock pins lie 8 or 9 cells below the port: the root buffer, four to five levels of fanout eight, and the
+clock gates with their own buffers, against 8 or 9 on release 1.2. The ``hclk`` tree has three levels.
+Each macro has a clock buffer of its own, placed by the clock tree stage on a tap that brings the
+macro's clock pins ahead of its registers.
+
+The core reset gets a tree of four levels from its synchronizer, as in release 1.0. The registered copy
+that clears the port registers of the engine and the packer (101 loads at both ends of the die) now gets
+a tree of three levels as well, where release 1.2 had a chain of up to 12 buffers. Repair later put six
+buffers on the tree's root net, which is not held, so every port register lies 9 cells from the select
+(``make bsu2-figures``, run d2).
+
+RTL freeze
+----------
+
+The derivative's RTL is frozen at ``eco/lanes2.patch`` as of its first full layout pass (run d2). The
+outline above is frozen with it, at a starting utilization of 53.31%, and its die area of
+1,819,349 um2 is a goal of the sign-off configuration. Later changes to the derivative are made on this
+RTL and outline.

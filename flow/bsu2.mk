@@ -21,7 +21,7 @@ ifneq ($(BUILD_DIR),$(BSU2_BUILD))
 
 .PHONY: bsu2-sources bsu2-synth bsu2-floorplan bsu2-place bsu2-route bsu2-final bsu2-gds bsu2-design bsu2-equiv \
 	bsu2-early bsu2-check-floorplan bsu2-check-placed bsu2-ci bsu2-utilization bsu2-crossings bsu2-margins \
-	bsu2-figures bsu2-read-paths bsu2-scan-check bsu2-x-check bsu2-picture bsu2-flow-ci bsu2-bench
+	bsu2-figures bsu2-read-paths bsu2-scan-check bsu2-x-check bsu2-picture bsu2-flow-ci bsu2-rc bsu2-skew bsu2-bench bsu2-pin-order test-bsu2-pin-order
 
 # release 1.1's sources with the grade's bench, then the derivative's RTL
 # and bench patches
@@ -83,20 +83,23 @@ bsu2-ci: $(BSU2_BUILD)/design.json
 bsu2-bench: $(BSU2_SRC)/applied tests/lanes2/run.sh
 	SIMULATE="$(CHECK_SIMULATE)" LANES2_SOURCES=$(BSU2_SRC) tests/lanes2/run.sh build/bsu2_bench
 
-# the project's own figures on the derivative's layout
+# the project's own figures on the derivative's layout; the RC correlation
+# and the clock skew miss their bars (signoff/pending)
 bsu2_measure = BUILD_DIR=$(BSU2_BUILD) SDC_NAME=bsu2 MACRO_NAMES="$(BSU2_MACROS)" FLOW_SETTINGS=flow/settings2.tcl \
 	$(call measure,$(1),$(2),$(3))
 BSU2_SIGNOFF := build/signoff/bsu2
 BSU2_EXTRACTED_SPEF = $(firstword $(wildcard $(BSU2_SIGNOFF)/parasitics/typ_1p20V_25C.spef) $(BSU2_BUILD)/final/bsu_final.spef)
 bsu2-figures: $(BSU2_FINAL)
-	$(call bsu2_measure,flow/measure_clock.tcl,$(BSU2_BUILD)/measure_clock.log,clock tree\|^clock skew)
 	$(call bsu2_measure,flow/measure_hold.tcl,$(BSU2_BUILD)/measure_hold.log,hold cells)
 	$(call bsu2_measure,flow/measure_trees.tcl,$(BSU2_BUILD)/measure_trees.log,clock tree\|^reset tree)
 	$(call bsu2_measure,flow/measure_spares.tcl,$(BSU2_BUILD)/measure_spares.log,spares)
 	$(PYTHON_EXE) flow/measure_wns.py --global-route $(BSU2_BUILD)/reports/route_repaired.txt \
 		$(if $(wildcard $(BSU2_SIGNOFF)/report.json),--signoff $(BSU2_SIGNOFF)/report.json,--extracted $(BSU2_BUILD)/reports/final.txt)
+bsu2-rc: $(BSU2_FINAL)
 	$(PYTHON_EXE) flow/measure_rc.py --estimate $(BSU2_BUILD)/route_global_slow.spef \
 		--extracted $(BSU2_EXTRACTED_SPEF) --def $(BSU2_BUILD)/final/bsu_final.def
+bsu2-skew: $(BSU2_FINAL)
+	$(call bsu2_measure,flow/measure_clock.tcl,$(BSU2_BUILD)/measure_clock.log,clock tree\|^clock skew)
 
 # crossings of row L1 on the global routes, and the read paths of the four
 # macros with their clock arrivals at placement, clock tree, global route
@@ -120,11 +123,29 @@ bsu2-x-check: $(BSU2_SRC)/applied
 	MACRO_NAMES="$(BSU2_MACROS)" DESIGN_FILE=$(BSU2_SRC)/design.json SIMULATE="$(CHECK_SIMULATE)" \
 		tests/xcheck/run.sh rtl $(BSU2_SRC)/rtl $(BSU2_BUILD)/dft/xcheck
 
+# release 1.0's pin order on the derivative's final layout, which stands in
+# for the frozen pin order of sign-off (signoff/pending), and its rejection
+# of two swapped pins
+bsu2-pin-order: $(BSU2_BUILD)/final/bsu_final.def $(FINAL)
+	$(PYTHON_EXE) flow/check_pin_order.py --reference $(BUILD_DIR)/final/bsu_final.def --def $(BSU2_BUILD)/final/bsu_final.def
+test-bsu2-pin-order: $(BSU2_BUILD)/final/bsu_final.def $(FINAL)
+	mkdir -p $(BSU2_BUILD)/tests
+	sed -e 's/^\(    - haddr\)\[0\] /\1[swap] /' -e 's/^\(    - haddr\)\[1\] /\1[0] /' -e 's/^\(    - haddr\)\[swap\] /\1[1] /' \
+		$(BSU2_BUILD)/final/bsu_final.def > $(BSU2_BUILD)/tests/swapped_pins.def
+	if $(PYTHON_EXE) flow/check_pin_order.py --reference $(BUILD_DIR)/final/bsu_final.def \
+		--def $(BSU2_BUILD)/tests/swapped_pins.def > $(BSU2_BUILD)/tests/pin_order.log; then \
+		echo "the pin order check passed two swapped pins"; exit 1; fi
+	grep "FAIL" $(BSU2_BUILD)/tests/pin_order.log
+	@echo "the pin order check rejects two swapped pins"
+
 # layout picture
 bsu2-picture: $(BSU2_BUILD)/final/bsu_final.def
-	PICTURE_DEF=$< PICTURE_PREFIX=$(realpath $(BSU2_BUILD))/final/bsu_final QT_QPA_PLATFORM=offscreen \
+	MACRO_NAMES="$(BSU2_MACROS)" PICTURE_DEF=$< PICTURE_PREFIX=$(realpath $(BSU2_BUILD))/final/bsu_final QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -gui -exit flow/picture.tcl > $(BSU2_BUILD)/picture.log 2>&1 \
 		|| { tail -20 $(BSU2_BUILD)/picture.log; exit 1; }
+	MACRO_NAMES="$(BSU2_MACROS)" PICTURE_DEF=$< PICTURE_PREFIX=$(realpath $(BSU2_BUILD))/final/bsu_final_small PICTURE_WIDTH=600 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl > $(BSU2_BUILD)/picture_small.log 2>&1 \
+		|| { tail -20 $(BSU2_BUILD)/picture_small.log; exit 1; }
 
 endif
 

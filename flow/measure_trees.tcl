@@ -61,10 +61,19 @@ foreach clock {clk hclk} {
 foreach {name register} {core u_core_reset.reset_stage2 port u_core_reset.edge_reset_n} {
   set net [$block findNet $register]
   if {$net eq "NULL"} { error "trees: no net $register" }
+  # repair may have put buffers between the register and its select
   set root NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
-      set root [[[$iterm getInst] findITerm X] getNet]
+  set queue [list $net]
+  while {[llength $queue] && $root eq "NULL"} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match sg13g2_mux2_* $master]} {
+        set root [[[$iterm getInst] findITerm X] getNet]
+      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        lappend queue [[[$iterm getInst] findITerm X] getNet]
+      }
     }
   }
   if {$root eq "NULL"} { error "trees: no test-mode select behind $register" }

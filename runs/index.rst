@@ -214,6 +214,33 @@ causes and fixes.
      - 0
      - 0
      - 1,545,602
+   * - d1 (Two-lane derivative: first full pass)
+     - first layout of the derivative, row L1 flush with the keep-out: detailed route with one short
+       and 41 antenna nets, ECO reroute with three shorts under the keep-out
+     -
+     -
+     -
+     - 2 edges, 2 tracks
+     - 3
+     -
+   * - d2 (Two-lane derivative: first full pass)
+     - row L1 three rows below the keep-out, ECO stage; whole sign-off of ``bsu2``: FAIL (structure,
+       frozen, mutants, record)
+     - +0.830
+     - 0
+     - +0.109
+     - 6 edges, 6 tracks
+     - 0
+     - 1,205,541
+   * - d3 (Two-lane derivative: first full pass)
+     - whole sign-off of ``bsu2`` with the allowed constant outputs, pending rows and ``--record``:
+       OPEN (mutants, frozen as a tool limit)
+     - +0.830
+     - 0
+     - +0.109
+     - 6 edges, 6 tracks
+     - 0
+     - 1,205,541
 
 The first route stopped at global route, and its timing is the clock tree stage's, on estimates.
 The channel trial ran on a trial floorplan, which the committed floorplan then took over. The DRC

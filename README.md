@@ -12,6 +12,40 @@ of four 24-bit weights per frame. It is one flat IHP SG13G2 block with eight SRA
 *Routed layout of release 1.0: four macro rows with logic bands between them, the west channel and the
 gap in each row, and the keep-out in the north-east corner.*
 
+## Release 1.4, part one: two-lane derivative
+
+The two-lane derivative `bsu2` (specification chapter Two-lane derivative) is release 1.1's function with
+two lanes at 133 MHz, on four 512-word macros (`RM_IHPSG13_1P_512x32_c2_bm_bist` and
+`RM_IHPSG13_1P_512x64_c2_bm_bist`, one of each per lane) and an outline of its own. Its ports,
+registers, output words, clocks, modes, port budgets and pin order are release 1.1's. A frame takes
+1,024 cycles, and monopulse samples must be at least 1,280 cycles (9.6 us) apart for the 320-cycle
+latency bound. Its sources are release 1.1's with `eco/lanes2.patch`, its bench the grade's with
+`eco/tb_lanes2.patch`, its constraints `constraints/bsu2_*.sdc`, its flow `flow/bsu2.mk` in
+`build/bsu2`, and its sign-off level `bsu2` (`signoff/bsu2.toml`).
+
+<img src="runs/bsu2_layout_small.png" width="480" alt="routed layout of the derivative">
+
+*Routed layout of the derivative (run d2): rows L0 and L1 with the engine and lanes between them, the
+north band west of the keep-out and the east strip beside the rows.*
+
+**RTL freeze.** The derivative's RTL is frozen at `eco/lanes2.patch` as of its first full pass (run
+d2), with its outline: die 1,648.32 x 1,103.76 um (1,819,349 um2), core 1,632.96 x 1,088.64 um,
+starting utilization 53.31% by `make bsu2-utilization` (target 53%), from a first synthesis of 30,053
+cells. The first global route on the outline ended with 6 gcell edges 6 tracks over their adjusted
+capacity (18 edges, 20 tracks after repair, all with free tracks).
+
+**First full pass.** Scan (eight chains), clock trees, routing, an ECO stage, fill and GDS, then the
+whole `signoff run signoff/bsu2.toml` in both modes: **SIGNOFF OPEN**, 28 passed (run d3, figures
+recorded), so the derivative is **not signed off**. Open: mutants, 25 of 30 caught against 26, and
+the frozen pin order, which the sign-off command cannot compare against release 1.0's layout with its
+other macros. That item is a `tool:` row in `signoff/pending`, and `make bsu2-pin-order` stands in for
+it (every signal pin on release 1.0's edge in release 1.0's order; `make test-bsu2-pin-order` shows it
+rejecting two swapped pins). Setup +0.830 ns and hold +0.109 ns at sign-off, DRC 0, LVS clean, IR drop
+0.11%, 23.7 mW, frame 1,023 cycles, worst latency 201 cycles. The project's own checks miss the clk
+skew bound (0.461 ns against 0.35 ns) and the RC correlation (53.4% against 90%), both in
+`signoff/pending`. Releases 1.0 to 1.3 are unchanged: `make check-final-defs` passes after rebuilding
+them from the changed flow scripts. Run record: Two-lane derivative: first full pass.
+
 ## Release 1.3
 
 Release 1.3 is a metal-only change of release 1.2 (Release 1.3: regeneration ceiling): the ceiling of
@@ -273,7 +307,9 @@ sign-off, Verilator, OpenROAD (pictures), KLayout, Python 3 with NumPy and the K
 and the IHP SG13G2 kit under `$PDK_ROOT` with the flow platform under `$FLOW_HOME`. Only `SIGNOFF
 PASS` from `signoff run signoff/bsu.toml` (release 1.0), `signoff run signoff/bsu_band_eco.toml`
 (release 1.1), `signoff run signoff/bsu150.toml` (release 1.2) and `signoff run
-signoff/bsu150_regen.toml` (release 1.3) counts as signed off.
+signoff/bsu150_regen.toml` (release 1.3) counts as signed off, and, once it passes, from `signoff run
+signoff/bsu2.toml` (the two-lane derivative). Where the sign-off command cannot judge an item, a row of
+`signoff/pending` beginning with `tool:` says so and names the project's own check that stands in.
 
 ## Use
 
@@ -288,7 +324,7 @@ signoff/bsu150_regen.toml` (release 1.3) counts as signed off.
 | `make views check-views` | the hand-off views, and each read back |
 | `make defaults` | cell lists, layer RC, tracks and stage margins for the blocks that follow |
 | `make figures compare-paths` | the project's own figures of the layout |
-| `make signoff` | every stage to GDS, views, defaults, the whole sign-off runs and the project's checks, for release 1.0, the release 1.1 ECO, the release 1.2 grade and its release 1.3 ECO |
+| `make signoff` | every stage to GDS, views, defaults, the whole sign-off runs and the project's checks, for release 1.0, the release 1.1 ECO, the release 1.2 grade, its release 1.3 ECO and the two-lane derivative |
 | `make band-eco eco-finish eco-gds` | the release 1.1 ECO on the release 1.0 layout, in `build/eco/` |
 | `make eco-figures eco-scan-check eco-x-check eco-paths` | the project's checks and worst paths of the ECO layout |
 | `make eco-clock-compare` | the ECO's worst global-route launch clock, stage by stage, against release 1.0's |
@@ -300,6 +336,10 @@ signoff/bsu150_regen.toml` (release 1.3) counts as signed off.
 | `make regen-figures regen-paths regen-masks regen-scan-check regen-x-check regen-picture` | the project's checks of the ECO layout, its paths and nets before and after, and the mask list against release 1.2 |
 | `make regen-bench regen-bench-old test-regen-eco test-mask-diff` | the new ceiling in the bench, the same bench failing on release 1.2's RTL, the ECO stage stopping on a net wired on Metal5, and the mask list on a moved shape |
 | `make check-final-defs` | the four synthesized netlists and final DEFs against the recorded checksums |
+| `make bsu2-gds bsu2-design` | the two-lane derivative to its GDS and sign-off design file, in `build/bsu2/` |
+| `make bsu2-flow-ci bsu2-check-placed bsu2-utilization` | the derivative's floorplan and constraint checks, equivalence and early sign-off; density after repair; starting utilization |
+| `make bsu2-figures bsu2-rc bsu2-skew bsu2-crossings bsu2-read-paths bsu2-margins` | the derivative's figures: hold cells, clock and reset trees, spares, global-route WNS and RC correlation, clock skew, crossings of row L1, macro read paths by stage, stage margins |
+| `make bsu2-bench bsu2-scan-check bsu2-x-check bsu2-pin-order test-bsu2-pin-order bsu2-picture` | the derivative's own bench runs, scan shift, four-state check, release 1.0's pin order and its bad case, layout picture |
 
 `build/` may be a link to a larger disk. A stage is redone when the content of its inputs changes.
 
@@ -307,17 +347,18 @@ signoff/bsu150_regen.toml` (release 1.3) counts as signed off.
 
 | Folder | Content |
 |---|---|
-| `eco/` | the release 1.1 RTL and bench changes and the grade's frame-follow correction of the bench (locked), and the release 1.3 RTL and bench changes, as patches on the released sources |
+| `eco/` | the release 1.1 RTL and bench changes and the grade's frame-follow correction of the bench (locked), the release 1.3 RTL and bench changes and the two-lane derivative's, as patches on the released sources |
+| `tests/lanes2/` | the runner of the two-lane derivative's own bench runs |
 | `tests/regen/` | the runner and make rules of the release 1.3 bench and of its failure on release 1.2's RTL |
 | `tests/mask_diff/` | the mask list's test on a moved shape |
 | `tests/band_load/` | the bank load check's runner, make rules and its bad RTL patch |
 | `tests/band_change/` | the runner and make rules of the frame-follow correction's `band_change` trials, and its bad end |
-| `doc/` | specification (`plan.rst`), interface (`interface.rst`), band change (`band_change.rst`), 150 MHz grade (`speed_grade.rst`), release 1.3 (`regen_eco.rst`), attitude engine (`engine.rst`), integration notes, flow defaults, design review, verification plan |
+| `doc/` | specification (`plan.rst`), interface (`interface.rst`), band change (`band_change.rst`), 150 MHz grade (`speed_grade.rst`), release 1.3 (`regen_eco.rst`), two-lane derivative (`lanes2.rst`), attitude engine (`engine.rst`), integration notes, flow defaults, design review, verification plan |
 | `rtl/` | SystemVerilog, one module per file; `bsu.sv` is the top |
 | `model/` | bit-exact reference model of the engine and the lanes, program assembler, filter test |
 | `tb/` | self-checking top-level testbench |
 | `tests/` | unit benches and the inputs of the project's own checks (`tests/cases/`) |
-| `constraints/` | SDC for the functional and scan-shift modes, `bsu150_*.sdc` for the 150 MHz grade |
+| `constraints/` | SDC for the functional and scan-shift modes, `bsu150_*.sdc` for the 150 MHz grade, `bsu2_*.sdc` for the two-lane derivative |
 | `flow/` | technology set-up, floorplan, grid, scan, placement and later stages, each a Tcl stage, with the figure scripts and the views |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | sign-off configuration and the specification's locked limits |
