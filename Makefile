@@ -70,7 +70,7 @@ signoff:
 	$(MAKE) -j2 gds power-sources picture-final views defaults eco-synth eco-gds eco-picture \
 		grade-gds grade-design grade-picture
 	$(MAKE) regen-synth regen-gds regen-design regen-picture
-	$(MAKE) bsu2-gds bsu2-design bsu2-picture signoff/bsu2_power_sources.toml
+	$(MAKE) bsu2-gds bsu2-design bsu2-picture bsu2-frozen-start signoff/bsu2_power_sources.toml
 	status=0; \
 	signoff run signoff/bsu.toml > build/signoff_bsu.log 2>&1 & release=$$!; \
 	signoff run signoff/bsu150.toml > build/signoff_bsu150.log 2>&1 & grade=$$!; \

@@ -21,7 +21,7 @@ ifneq ($(BUILD_DIR),$(BSU2_BUILD))
 
 .PHONY: bsu2-sources bsu2-synth bsu2-floorplan bsu2-place bsu2-route bsu2-final bsu2-gds bsu2-design bsu2-equiv \
 	bsu2-early bsu2-check-floorplan bsu2-check-placed bsu2-ci bsu2-utilization bsu2-crossings bsu2-margins \
-	bsu2-figures bsu2-read-paths bsu2-scan-check bsu2-x-check bsu2-picture bsu2-flow-ci bsu2-rc bsu2-skew bsu2-bench bsu2-pin-order test-bsu2-pin-order
+	bsu2-figures bsu2-read-paths bsu2-scan-check bsu2-x-check bsu2-picture bsu2-flow-ci bsu2-rc bsu2-skew bsu2-bench bsu2-pin-order test-bsu2-pin-order bsu2-frozen-start
 
 # release 1.1's sources with the grade's bench, then the derivative's RTL
 # and bench patches
@@ -123,9 +123,20 @@ bsu2-x-check: $(BSU2_SRC)/applied
 	MACRO_NAMES="$(BSU2_MACROS)" DESIGN_FILE=$(BSU2_SRC)/design.json SIMULATE="$(CHECK_SIMULATE)" \
 		tests/xcheck/run.sh rtl $(BSU2_SRC)/rtl $(BSU2_BUILD)/dft/xcheck
 
-# release 1.0's pin order on the derivative's final layout, which stands in
-# for the frozen pin order of sign-off (signoff/pending), and its rejection
-# of two swapped pins
+# release 1.0's final layout as the start of sign-off's frozen check, in a
+# database that carries release 1.0's macro views (flow/frozen_start.tcl)
+BSU2_FROZEN_START := $(BSU2_BUILD)/frozen/release_1_0.odb
+$(BSU2_FROZEN_START): flow/frozen_start.tcl flow/kit.tcl $(BUILD_DIR)/final/bsu_final.def
+	mkdir -p $(@D)
+	FROZEN_DEF=$(BUILD_DIR)/final/bsu_final.def FROZEN_DB=$@.new \
+		openroad -no_splash -no_init -exit flow/frozen_start.tcl > $(@D)/frozen_start.log 2>&1 \
+		|| { tail -20 $(@D)/frozen_start.log; exit 1; }
+	mv $@.new $@
+bsu2-frozen-start: $(BSU2_FROZEN_START)
+
+# release 1.0's pin order on the derivative's final layout, the project's own
+# check beside sign-off's frozen pin order, and its rejection of two swapped
+# pins
 bsu2-pin-order: $(BSU2_BUILD)/final/bsu_final.def $(FINAL)
 	$(PYTHON_EXE) flow/check_pin_order.py --reference $(BUILD_DIR)/final/bsu_final.def --def $(BSU2_BUILD)/final/bsu_final.def
 test-bsu2-pin-order: $(BSU2_BUILD)/final/bsu_final.def $(FINAL)

@@ -70,3 +70,8 @@ max = 1024
 [[goal]]
 figure = "bench_max_track_latency_cycles"
 max = 320
+
+[[goal]]
+figure = "die_area_um2"
+min = 1819349
+max = 1819350

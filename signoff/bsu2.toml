@@ -9,10 +9,6 @@ def = "build/bsu2/final/bsu_final.def"
 gds = "build/bsu2/final/bsu_final.gds"
 
 [frozen]
-start = "build/bsu/final/bsu_final.def"
+start = "build/bsu2/frozen/release_1_0.odb"
 keep = ["ports", "pin_order"]
 reason = "The derivative is wired by the chip as release 1.1, whose ports and pins are those of release 1.0, so it keeps release 1.0's ports and the order of the pins along each edge on an outline of its own."
-
-[[goal]]
-figure = "die_area_um2"
-max = 1819350
