@@ -1,10 +1,9 @@
 source flow/kit.tcl
+source flow/session.tcl
 source $build/setup/cells.tcl
 set_thread_count $thread_count
 
-read_corner_views
-read_timed_database $build/final/bsu_final.odb
-foreach corner {slow fast} { read_spef -corner $corner [format $::env(PATHS_SPEF) $corner] }
+read_timed_layout "eco paths" $build/final/bsu_final.odb $::env(PATHS_SPEF)
 
 # new cells and flops of the ECO
 set new_flops [get_cells -quiet {*region_*_odd* *mult_a_scale* *mult_b_scale* *tag?2??0?*}]

@@ -1,22 +1,15 @@
 source flow/kit.tcl
+source flow/session.tcl
 set_thread_count $thread_count
 
-set database [expr {[info exists ::env(MEASURE_DB)] ? $::env(MEASURE_DB) : "$build/final/bsu_final.odb"}]
-set parasitics [expr {[info exists ::env(MEASURE_SPEF)] ? $::env(MEASURE_SPEF) : "$build/final/bsu_final_%s.spef"}]
-set report_path [expr {[info exists ::env(MEASURE_REPORT)] ? $::env(MEASURE_REPORT) : "$build/reports/clock_tree.txt"}]
-foreach path [list $database [format $parasitics slow] [format $parasitics fast]] {
-  if {![file exists $path]} { error "clock tree: $path is missing" }
-}
-
-read_corner_views
-read_timed_database $database
-foreach corner {slow fast} { read_spef -corner $corner [format $parasitics $corner] }
-
-set block [ord::get_db_block]
+set database [measure_input MEASURE_DB $build/final/bsu_final.odb]
+set parasitics [measure_input MEASURE_SPEF $build/final/bsu_final_%s.spef]
+set block [read_timed_layout "clock tree" $database $parasitics]
 source flow/clock_arrival.tcl
 
 # registers of each clock
 set figures {}
+set report_path [measure_input MEASURE_REPORT $build/reports/clock_tree.txt]
 set report [open $report_path w]
 foreach clock {clk hclk} {
   set pins [get_pins -quiet [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins]]

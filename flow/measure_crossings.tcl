@@ -1,12 +1,8 @@
 source flow/kit.tcl
+source flow/session.tcl
 
-set database [expr {[info exists ::env(MEASURE_DB)] ? $::env(MEASURE_DB) : "$build/route_global.odb"}]
-if {![file exists $database]} { error "crossings: $database is missing" }
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs { read_lef $lef }
-read_db $database
-set block [ord::get_db_block]
+set database [measure_input MEASURE_DB $build/route_global.odb]
+set block [read_layout crossings $database]
 set dbu [$block getDbUnitsPerMicron]
 
 # row L1 and its openings

@@ -1,17 +1,10 @@
 source flow/kit.tcl
+source flow/session.tcl
 set_thread_count $thread_count
 
-set database [expr {[info exists ::env(MEASURE_DB)] ? $::env(MEASURE_DB) : "$build/final/bsu_final.odb"}]
-set parasitics [expr {[info exists ::env(MEASURE_SPEF)] ? $::env(MEASURE_SPEF) : "$build/final/bsu_final_%s.spef"}]
-set report_path [expr {[info exists ::env(MEASURE_REPORT)] ? $::env(MEASURE_REPORT) : "$build/reports/hold_cells.txt"}]
-foreach path [list $database [format $parasitics slow] [format $parasitics fast]] {
-  if {![file exists $path]} { error "hold cells: $path is missing" }
-}
-
-read_corner_views
-read_timed_database $database
-foreach corner {slow fast} { read_spef -corner $corner [format $parasitics $corner] }
-set block [ord::get_db_block]
+set database [measure_input MEASURE_DB $build/final/bsu_final.odb]
+set parasitics [measure_input MEASURE_SPEF $build/final/bsu_final_%s.spef]
+set block [read_timed_layout "hold cells" $database $parasitics]
 
 # hold cells
 # Hold repair names its buffers hold<N>. It also turns port buffers into
@@ -48,6 +41,7 @@ set kinds {}
 set groups {}
 set worst ""
 set critical {}
+set report_path [measure_input MEASURE_REPORT $build/reports/hold_cells.txt]
 set report [open $report_path w]
 foreach inst $hold_cells {
   set net [[$inst findITerm X] getNet]

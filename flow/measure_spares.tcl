@@ -1,15 +1,10 @@
 source flow/kit.tcl
+source flow/session.tcl
 
-set database [expr {[info exists ::env(MEASURE_DB)] ? $::env(MEASURE_DB) : "$build/final/bsu_final.odb"}]
-if {![file exists $database]} { error "spares: $database is missing" }
-set bound [expr {[info exists ::env(SPARE_BOUND)] ? $::env(SPARE_BOUND) : 150.0}]
-set report_path [expr {[info exists ::env(MEASURE_REPORT)] ? $::env(MEASURE_REPORT) : "$build/reports/spares.txt"}]
-
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs { read_lef $lef }
-read_db $database
-set block [ord::get_db_block]
+set database [measure_input MEASURE_DB $build/final/bsu_final.odb]
+set bound [measure_input SPARE_BOUND 150.0]
+set report_path [measure_input MEASURE_REPORT $build/reports/spares.txt]
+set block [read_layout spares $database]
 set dbu [$block getDbUnitsPerMicron]
 
 # clusters by name, with their mix and ties

@@ -1,12 +1,8 @@
 source flow/kit.tcl
+source flow/session.tcl
 
-set database [expr {[info exists ::env(MEASURE_DB)] ? $::env(MEASURE_DB) : "$build/final/bsu_final.odb"}]
-if {![file exists $database]} { error "trees: $database is missing" }
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs { read_lef $lef }
-read_db $database
-set block [ord::get_db_block]
+set database [measure_input MEASURE_DB $build/final/bsu_final.odb]
+set block [read_layout trees $database]
 
 # cells passed from a net to the loads below, with the pin that leads on
 proc stage_output {inst iterm} {

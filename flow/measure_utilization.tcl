@@ -1,13 +1,8 @@
 source flow/kit.tcl
+source flow/session.tcl
 
-set database [expr {[info exists ::env(MEASURE_DB)] ? $::env(MEASURE_DB) : "$build/stitch.odb"}]
-if {![file exists $database]} { error "utilization: $database is missing" }
-
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs { read_lef $lef }
-read_db $database
-set block [ord::get_db_block]
+set database [measure_input MEASURE_DB $build/stitch.odb]
+set block [read_layout utilization $database]
 set dbu [$block getDbUnitsPerMicron]
 proc area {box} { expr {double([$box dx]) * [$box dy] / $::dbu / $::dbu} }
 

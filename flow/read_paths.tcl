@@ -1,15 +1,10 @@
 source flow/kit.tcl
+source flow/session.tcl
 source $build/setup/cells.tcl
 source tools/layout_hooks.tcl
 set_thread_count $thread_count
 
-define_corners slow fast
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs { read_lef $lef }
-foreach corner {slow fast} {
-  foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
-}
+read_corner_views
 source flow/clock_arrival.tcl
 source $build/setup/rc.tcl
 set rules $kit_root/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -34,11 +29,11 @@ switch $stage {
   }
   global_route {
     read_timed_database $build/route_global.odb
-    foreach corner {slow fast} { read_spef -corner $corner $build/route_global_$corner.spef }
+    read_corner_parasitics $build/route_global_%s.spef
   }
   final {
     read_timed_database $build/final/bsu_final.odb
-    foreach corner {slow fast} { read_spef -corner $corner $build/final/bsu_final_$corner.spef }
+    read_corner_parasitics $build/final/bsu_final_%s.spef
   }
   default { error "read paths: no stage $stage" }
 }

@@ -4,16 +4,13 @@
 # LANES2_SOURCES names the derivative's patched sources (build/bsu2/src).
 set -u
 cd "$(dirname "$0")/../.."
+bench="lanes2 bench"
+source tests/lib/bench.sh
 
-fail() {
-  echo "lanes2 bench: FAIL $*"
-  exit 1
-}
-
-[ $# -eq 1 ] || fail "usage: tests/lanes2/run.sh OUT_DIR"
-out=${1%/}
+take_out_dir "tests/lanes2/run.sh OUT_DIR" "$@"
 sources=${LANES2_SOURCES:-build/bsu2/src}
 period=7.5
+time_limit=300
 bound=320
 spacing=1280
 short_spacing=768
@@ -21,51 +18,24 @@ growth=256
 design_line="design: 2 lanes of 512-word memories, frames of 1024 cycles, monopulse samples at least $spacing cycles apart"
 
 # tools and inputs
-[ -n "${SIMULATE:-}" ] || fail "SIMULATE is not set"
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-read -r -a simulate <<< "$SIMULATE"
-command -v "${simulate[0]}" > /dev/null || fail "${simulate[0]} is not installed"
-command -v python3 > /dev/null || fail "python3 is not installed"
-[ -s "$sources/design.json" ] || fail "$sources/design.json is missing"
+check_tools "$sources" python3
 for file in tb/bsu_mbist_fault.sv tb/bsu_band_load_check.sv tb/data/frame_1024/latency_inertial.hex \
   tb/data/frame_1024/latency_propagation.hex tb/data/frame_1024/mbist.hex tb/data/frame_1024/band_change.hex; do
   [ -s "$sources/$file" ] || fail "$sources/$file is missing"
 done
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 rm -rf "$out"
 mkdir -p "$out"
 
 # kit models of the design's macros, the design and the bench
-python3 - "$sources" "$sram" "$out/files.f" <<'PYTHON' || fail "$sources/design.json cannot be read"
-import json, sys
-sources, sram, listing = sys.argv[1:]
-design = json.load(open(f"{sources}/design.json"))
-with open(listing, "w") as handle:
-    handle.write(f"-DFUNCTIONAL\n{sram}/RM_IHPSG13_1P_core_behavioral_bm_bist.v\n")
-    for macro in design["macros"]:
-        handle.write(f"{sram}/{macro}.v\n")
-    for path in design["files"] + design["bench"]["files"]:
-        handle.write(f"{sources}/{path}\n")
-PYTHON
-while read -r file; do
-  case $file in -*) continue ;; esac
-  [ -s "$file" ] || fail "$file is missing"
-done < "$out/files.f"
+write_file_list "$sources" "$sources/rtl" "$out/files.f"
 { cat "$out/files.f"; echo "$sources/tb/bsu_mbist_fault.sv"; } > "$out/fault.f"
 { cat "$out/files.f"; echo "$sources/tb/bsu_band_load_check.sv"; } > "$out/load.f"
 
-# simulate NAME FILE_LIST PLUSARGS...: the log is OUT_DIR/NAME.log, and the exit status the simulator's
-simulate() {
-  local name=$1 list=$2
-  shift 2
-  timeout 300 "${simulate[@]}" -f "$list" -I"$sources/tb" --top bsu_tb "$@" +period_ns="$period" \
-    "+data=$sources/tb/data" > "$out/$name.log" 2>&1
-}
-
+# The band load check prints its verdict after BENCH PASS, so this bench
+# looks for BENCH PASS anywhere in the log.
 passed() {
-  local log=$1 status=$2
-  [ "$status" -eq 0 ] && grep -qx "BENCH PASS" "$log" && ! grep -qE 'BENCH FAIL|ERROR|%Error|Assertion failed|watchdog' "$log"
+  [ "$2" -eq 0 ] && grep -qx "BENCH PASS" "$1" && ! grep -qE "$error_pattern" "$1"
 }
 
 # numbers of the log's latency line for the given spacing
@@ -73,20 +43,18 @@ latencies() {
   sed -n "s/^samples $2 cycles apart, latency \([0-9 ]*\) cycles.*/\1/p" "$1"
 }
 
-failed=0
 report() {
   if [ "$1" = PASS ]; then
     printf 'PASS %s\n' "$2"
   else
     printf 'FAIL %s, see %s\n' "$2" "$3"
-    grep -m 3 -E 'ERROR|%Error|BENCH FAIL|Assertion failed|watchdog' "$3" | cut -c 1-300
-    failed=$((failed + 1))
+    count_failure "$3"
   fi
 }
 
 # Samples exactly the minimum spacing apart, each behind an increment at another phase of the engine's
 # programs: twelve counted samples, every one within the bound.
-simulate latency_inertial "$out/files.f" +test=latency_inertial
+simulate latency_inertial "$out/files.f" "$sources" +test=latency_inertial
 status=$?
 log=$out/latency_inertial.log
 read -r -a values <<< "$(latencies "$log" "$spacing")"
@@ -99,7 +67,7 @@ fi
 
 # Samples closer than that wait for the frame that the measurement before them started. The first of four
 # keeps the bound, and each later one exceeds it by growing exactly a frame less the spacing.
-simulate latency_propagation "$out/files.f" +test=latency_propagation
+simulate latency_propagation "$out/files.f" "$sources" +test=latency_propagation
 status=$?
 log=$out/latency_propagation.log
 read -r -a values <<< "$(latencies "$log" "$short_spacing")"
@@ -118,7 +86,7 @@ fi
 for fault in pos0:01 pos1:02 trim0:10 trim1:20 pos2:00 trim3:00; do
   macro=${fault%:*}
   flags=${fault#*:}
-  simulate "mbist_$macro" "$out/fault.f" +test=mbist +seed=1 "+mbist_fault=$macro"
+  simulate "mbist_$macro" "$out/fault.f" "$sources" +test=mbist +seed=1 "+mbist_fault=$macro"
   status=$?
   log=$out/mbist_$macro.log
   tests=$(grep -c "^memory test of [0-9]* cycles: mbist_fail 0x$flags, STATUS 0x0000${flags}08\$" "$log")
@@ -130,7 +98,7 @@ for fault in pos0:01 pos1:02 trim0:10 trim1:20 pos2:00 trim3:00; do
 done
 
 # the same bench without the fault model must miss the flag
-simulate mbist_unfaulted "$out/files.f" +test=mbist +seed=1 +mbist_fault=trim1
+simulate mbist_unfaulted "$out/files.f" "$sources" +test=mbist +seed=1 +mbist_fault=trim1
 status=$?
 log=$out/mbist_unfaulted.log
 if [ "$status" -ne 0 ] && grep -q "memory test fail flags 0x00, expected 0x20" "$log"; then
@@ -140,7 +108,7 @@ else
 fi
 
 # band settings bank loads at two lanes
-simulate band_change "$out/load.f" +test=band_change +seed=1
+simulate band_change "$out/load.f" "$sources" +test=band_change +seed=1
 status=$?
 log=$out/band_change.log
 if passed "$log" "$status" && grep -qx "band load check: PASS" "$log" &&

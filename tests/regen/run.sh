@@ -6,69 +6,40 @@
 # bench against (the one in REGEN_SOURCES unless given).
 set -u
 cd "$(dirname "$0")/../.."
-
-fail() {
-  echo "regen bench: FAIL $*"
-  exit 1
-}
+bench="regen bench"
+source tests/lib/bench.sh
 
 old=0
 if [ "${1:-}" = "--old" ]; then
   old=1
   shift
 fi
-[ $# -eq 1 ] || fail "usage: tests/regen/run.sh [--old] OUT_DIR"
-out=${1%/}
+take_out_dir "tests/regen/run.sh [--old] OUT_DIR" "$@"
 sources=${REGEN_SOURCES:-build/bsu150_regen/src}
 rtl=${REGEN_RTL:-$sources/rtl}
 period=6.667
+time_limit=300
 ceiling=2999
 old_ceiling=2666
 
 # tools and inputs
-[ -n "${SIMULATE:-}" ] || fail "SIMULATE is not set"
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-read -r -a simulate <<< "$SIMULATE"
-command -v "${simulate[0]}" > /dev/null || fail "${simulate[0]} is not installed"
-[ -s "$sources/design.json" ] || fail "$sources/design.json is missing"
+check_tools "$sources"
 [ -d "$rtl" ] || fail "$rtl is missing"
 [ -d "$sources/tb/data" ] || fail "$sources/tb/data is missing"
 grep -q "REGEN_LIMIT = $ceiling;" "$sources/tb/bsu_tb_pkg.sv" ||
   fail "the bench in $sources/tb does not model the ceiling of $ceiling"
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 rm -rf "$out"
 mkdir -p "$out"
 
 # design files from the chosen RTL folder, bench files from the sources
-python3 - "$sources" "$rtl" "$out/design.f" <<'PYTHON' || fail "$sources/design.json cannot be read"
-import json, sys
-sources, rtl, listing = sys.argv[1:]
-design = json.load(open(f"{sources}/design.json"))
-with open(listing, "w") as handle:
-    for path in design["files"]:
-        handle.write(f"{rtl}/{path.removeprefix('rtl/')}\n" if path.startswith("rtl/") else f"{sources}/{path}\n")
-    for path in design["bench"]["files"]:
-        handle.write(f"{sources}/{path}\n")
-PYTHON
-{
-  echo "-DFUNCTIONAL"
-  echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  echo "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
-  echo "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
-  cat "$out/design.f"
-} > "$out/files.f"
-while read -r file; do
-  case $file in -*) continue ;; esac
-  [ -s "$file" ] || fail "$file is missing"
-done < "$out/files.f"
+write_file_list "$sources" "$rtl" "$out/files.f" RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # A passing run ends with BENCH PASS and prints no error. The regeneration run must also print the first
 # frame after FRAME_EN and three intervals, each exactly the ceiling.
 judge_new() {
   local run=$1 log=$2 status=$3
-  [ "$status" -eq 0 ] && [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] &&
-    ! grep -qE 'BENCH FAIL|ERROR|%Error|Assertion failed|watchdog' "$log" || return 1
+  run_passed "$log" "$status" || return 1
   [ "$run" = cases ] || return 0
   [ "$(grep -c '^REGEN 3000: first frame' "$log")" -eq 1 ] || return 1
   [ "$(grep -c "^REGEN 3000: regeneration frames $ceiling cycles apart\$" "$log")" -eq 3 ] || return 1
@@ -102,22 +73,17 @@ judge_old() {
   fi
 }
 
-failed=0
 for run in ahb cases; do
   log=$out/${run}.log
-  start=$(date +%s.%N)
-  timeout 300 "${simulate[@]}" -f "$out/files.f" -I"$sources/tb" --top bsu_tb +test="$run" +seed=1 \
-    +period_ns="$period" "+data=$sources/tb/data" > "$log" 2>&1
+  simulate "$run" "$out/files.f" "$sources" +test="$run" +seed=1
   status=$?
-  seconds=$(awk -v now="$(date +%s.%N)" -v then="$start" 'BEGIN { printf "%.1f", now - then }')
   if [ "$old" -eq 0 ]; then
     if judge_new "$run" "$log" "$status"; then
       printf 'PASS %-5s at %s ns  %5s s\n' "$run" "$period" "$seconds"
       sed -n 's/^\(REGEN 3000: .*\)/  \1/p' "$log"
     else
       printf 'FAIL %-5s at %s ns, exit %d  %5s s, see %s\n' "$run" "$period" "$status" "$seconds" "$log"
-      grep -m 5 -E 'ERROR|%Error|BENCH FAIL|Assertion failed|watchdog' "$log" | cut -c 1-300
-      failed=$((failed + 1))
+      count_failure "$log" 5
     fi
   else
     if judge_old "$run" "$log" "$status"; then
@@ -127,8 +93,7 @@ for run in ahb cases; do
     else
       printf 'WRONG %-5s at %s ns, exit %d  %5s s, not a failure of the ceiling checks alone, see %s\n' "$run" \
         "$period" "$status" "$seconds" "$log"
-      grep -m 5 -E 'ERROR|%Error|BENCH|Assertion failed|watchdog|error' "$log" | cut -c 1-300
-      failed=$((failed + 1))
+      count_failure "$log" 5 'ERROR|%Error|BENCH|Assertion failed|watchdog|error'
     fi
   fi
 done
