@@ -70,7 +70,7 @@ signoff:
 	$(MAKE) -j2 gds power-sources picture-final views defaults eco-synth eco-gds eco-picture \
 		grade-gds grade-design grade-picture
 	$(MAKE) regen-synth regen-gds regen-design regen-picture
-	$(MAKE) bsu2-gds bsu2-design bsu2-picture bsu2-frozen-start signoff/bsu2_power_sources.toml
+	$(MAKE) bsu2-gds bsu2-design bsu2-picture bsu2-frozen-start bsu2-views signoff/bsu2_power_sources.toml
 	status=0; \
 	signoff run signoff/bsu.toml > build/signoff_bsu.log 2>&1 & release=$$!; \
 	signoff run signoff/bsu150.toml > build/signoff_bsu150.log 2>&1 & grade=$$!; \
@@ -88,8 +88,8 @@ signoff:
 		band-change-lead band-change-lead-bad || status=1; \
 	$(MAKE) -k regen-figures regen-masks test-mask-diff test-regen-eco regen-bench regen-bench-old \
 		regen-scan-check regen-x-check || status=1; \
-	$(MAKE) -k bsu2-figures bsu2-rc bsu2-skew bsu2-crossings bsu2-read-paths bsu2-margins bsu2-utilization bsu2-check-placed \
-		bsu2-pin-order test-bsu2-pin-order bsu2-bench bsu2-scan-check bsu2-x-check check-final-defs || status=1; \
+	$(MAKE) -k bsu2-figures bsu2-branches bsu2-rc bsu2-skew bsu2-crossings bsu2-read-paths bsu2-margins bsu2-utilization bsu2-check-placed \
+		bsu2-pin-order test-bsu2-pin-order bsu2-check-views test-bsu2-check-views bsu2-bench bsu2-scan-check bsu2-x-check check-final-defs || status=1; \
 	exit $$status
 
 include flow/views.mk

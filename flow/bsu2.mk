@@ -21,7 +21,7 @@ ifneq ($(BUILD_DIR),$(BSU2_BUILD))
 
 .PHONY: bsu2-sources bsu2-synth bsu2-floorplan bsu2-place bsu2-route bsu2-final bsu2-gds bsu2-design bsu2-equiv \
 	bsu2-early bsu2-check-floorplan bsu2-check-placed bsu2-ci bsu2-utilization bsu2-crossings bsu2-margins \
-	bsu2-figures bsu2-read-paths bsu2-scan-check bsu2-x-check bsu2-picture bsu2-flow-ci bsu2-rc bsu2-skew bsu2-bench bsu2-pin-order test-bsu2-pin-order bsu2-frozen-start
+	bsu2-figures bsu2-read-paths bsu2-scan-check bsu2-x-check bsu2-picture bsu2-flow-ci bsu2-rc bsu2-skew bsu2-bench bsu2-pin-order test-bsu2-pin-order bsu2-frozen-start bsu2-branches
 
 # release 1.1's sources with the grade's bench, then the derivative's RTL
 # and bench patches
@@ -93,6 +93,7 @@ bsu2-figures: $(BSU2_FINAL)
 	$(call bsu2_measure,flow/measure_hold.tcl,$(BSU2_BUILD)/measure_hold.log,hold cells)
 	$(call bsu2_measure,flow/measure_trees.tcl,$(BSU2_BUILD)/measure_trees.log,clock tree\|^reset tree)
 	$(call bsu2_measure,flow/measure_spares.tcl,$(BSU2_BUILD)/measure_spares.log,spares)
+	$(call bsu2_measure,flow/measure_resets.tcl,$(BSU2_BUILD)/measure_resets.log,reset slack)
 	$(PYTHON_EXE) flow/measure_wns.py --global-route $(BSU2_BUILD)/reports/route_repaired.txt \
 		$(if $(wildcard $(BSU2_SIGNOFF)/report.json),--signoff $(BSU2_SIGNOFF)/report.json,--extracted $(BSU2_BUILD)/reports/final.txt)
 bsu2-rc: $(BSU2_FINAL)
@@ -100,6 +101,12 @@ bsu2-rc: $(BSU2_FINAL)
 		--extracted $(BSU2_EXTRACTED_SPEF) --def $(BSU2_BUILD)/final/bsu_final.def
 bsu2-skew: $(BSU2_FINAL)
 	$(call bsu2_measure,flow/measure_clock.tcl,$(BSU2_BUILD)/measure_clock.log,clock tree\|^clock skew)
+
+# clock arrival, depth and skew by branch of the clk tree, with the macros'
+# advance, at the clock tree stage and on the final layout
+bsu2-branches: $(BSU2_FINAL)
+	for stage in cts final; do \
+		STAGE=$$stage $(call bsu2_measure,flow/measure_branches.tcl,$(BSU2_BUILD)/branches_$$stage.log,branch.*) || exit 1; done
 
 # crossings of row L1 on the global routes, and the read paths of the four
 # macros with their clock arrivals at placement, clock tree, global route
@@ -148,6 +155,89 @@ test-bsu2-pin-order: $(BSU2_BUILD)/final/bsu_final.def $(FINAL)
 		echo "the pin order check passed two swapped pins"; exit 1; fi
 	grep "FAIL" $(BSU2_BUILD)/tests/pin_order.log
 	@echo "the pin order check rejects two swapped pins"
+
+# hand-off views
+# BSU2_VIEWS_FROM names the folder whose final/ layout the views are written
+# from, into its views/. A snapshot folder has no rule for its final files,
+# so no layout stage runs for it, and its views are checked against release
+# 1.0's abstract as that stands.
+BSU2_VIEWS_FROM ?= $(BSU2_BUILD)
+BSU2_VIEW_FILES := $(call view_files,$(BSU2_VIEWS_FROM))
+BSU2_VIEW_SOURCES := $(addprefix $(BSU2_VIEWS_FROM)/final/bsu_final,.odb .def .v _pg.v .spef _slow.spef _fast.spef .gds)
+BSU2_MACRO_LEFS := $(foreach macro,$(BSU2_MACROS),$(call view,lef,$(macro).lef))
+BSU2_OUTLINE := 1648.32 1103.76
+BSU2_PIN_REFERENCE := $(VIEWS_DIR)/bsu.lef
+BSU2_REFERENCE_SOURCES := $(if $(filter $(BSU2_BUILD),$(BSU2_VIEWS_FROM)),$(BSU2_PIN_REFERENCE))
+
+.PHONY: bsu2-views bsu2-check-views test-bsu2-check-views
+
+$(BSU2_VIEW_FILES) &: $(BSU2_VIEW_SOURCES) flow/views.tcl flow/lef_abstract.py $(wildcard constraints/bsu2_*.sdc)
+	export MACRO_NAMES="$(BSU2_MACROS)" SDC_NAME=bsu2; $(call build_views,$(BSU2_VIEWS_FROM),bsu2)
+bsu2-views: $(BSU2_VIEW_FILES)
+
+# read-back on the derivative's macros and outline, then release 1.0's pin
+# order along each edge of the abstract
+# Memory-test flags 2, 3, 6 and 7 have no macro and read 0 (doc/lanes2.rst).
+# The timing models carry no arc for them, and the read-back then warns of
+# those pins. Such a warning is let through only where it names one of
+# them, and the file check proves them tied off and alone without arcs.
+BSU2_CONSTANT_OUTPUTS := mbist_fail[2] mbist_fail[3] mbist_fail[6] mbist_fail[7]
+BSU2_KNOWN_WARNINGS := WARNING.* ($(subst $() ,|,$(subst [,\[,$(subst ],\],$(BSU2_CONSTANT_OUTPUTS)))))( |$$)
+BSU2_OUTLINE_OPTIONS := --settings flow/settings2.tcl --outline $(BSU2_OUTLINE)
+BSU2_CHECK_OPTIONS := $(BSU2_OUTLINE_OPTIONS) --constant-outputs $(BSU2_CONSTANT_OUTPUTS)
+bsu2_check_views = export MACRO_NAMES="$(BSU2_MACROS)"; \
+	$(call check_views,$(1),$(2),$(BSU2_MACRO_LEFS),$(BSU2_CHECK_OPTIONS),$(BSU2_KNOWN_WARNINGS)) && \
+	$(PYTHON_EXE) flow/check_pin_order.py --reference $(BSU2_PIN_REFERENCE) --lef $(1)/bsu.lef
+bsu2-check-views: $(BSU2_VIEW_FILES) $(BSU2_REFERENCE_SOURCES)
+	$(call bsu2_check_views,$(BSU2_VIEWS_FROM)/views,$(BSU2_VIEWS_FROM)/views_run/check)
+
+# The read-back must reject an abstract that lost a pin, the pin order check
+# two swapped pins, the outline check a wider abstract, and the file check
+# a driven flag given as constant. The outline taken from release 1.0's
+# floorplan numbers must not fit the derivative.
+BSU2_BROKEN_VIEWS := $(BSU2_VIEWS_FROM)/views_run/broken
+BSU2_WRONG_CONSTANTS := $(BSU2_OUTLINE_OPTIONS) --constant-outputs mbist_fail[2] mbist_fail[3] mbist_fail[5] mbist_fail[6]
+test-bsu2-check-views: $(BSU2_VIEW_FILES) $(BSU2_REFERENCE_SOURCES)
+	rm -rf $(BSU2_BROKEN_VIEWS)
+	mkdir -p $(BSU2_BROKEN_VIEWS)/views $(BSU2_BROKEN_VIEWS)/wide
+	for file in $(BSU2_VIEW_FILES); do ln -s $$(realpath $$file) $(BSU2_BROKEN_VIEWS)/views/; \
+		ln -s $$(realpath $$file) $(BSU2_BROKEN_VIEWS)/wide/; done
+	rm $(BSU2_BROKEN_VIEWS)/views/bsu.lef $(BSU2_BROKEN_VIEWS)/wide/bsu.lef
+
+	sed -f tests/cases/bad_views.sed $(BSU2_VIEWS_FROM)/views/bsu.lef > $(BSU2_BROKEN_VIEWS)/views/bsu.lef
+	if cmp -s $(BSU2_VIEWS_FROM)/views/bsu.lef $(BSU2_BROKEN_VIEWS)/views/bsu.lef; then echo "the pin to remove was not found"; exit 1; fi
+	if ( $(call bsu2_check_views,$(BSU2_BROKEN_VIEWS)/views,$(BSU2_BROKEN_VIEWS)/check) ) > $(BSU2_BROKEN_VIEWS)/check.log 2>&1; \
+		then echo "the read-back passed an abstract without wt_last"; exit 1; fi
+	grep "^MISS bsu_pg.v: port wt_last of the netlist is missing from the LEF$$" $(BSU2_BROKEN_VIEWS)/check.log \
+		|| { tail -20 $(BSU2_BROKEN_VIEWS)/check.log; echo "the read-back missed the lost pin"; exit 1; }
+
+	sed -e 's/^\(  \(PIN\|END\) haddr\)\[0\]$$/\1[swap]/' -e 's/^\(  \(PIN\|END\) haddr\)\[1\]$$/\1[0]/' \
+		-e 's/^\(  \(PIN\|END\) haddr\)\[swap\]$$/\1[1]/' $(BSU2_VIEWS_FROM)/views/bsu.lef > $(BSU2_BROKEN_VIEWS)/swapped_pins.lef
+	if cmp -s $(BSU2_VIEWS_FROM)/views/bsu.lef $(BSU2_BROKEN_VIEWS)/swapped_pins.lef; then echo "the pins to swap were not found"; exit 1; fi
+	if $(PYTHON_EXE) flow/check_pin_order.py --reference $(BSU2_PIN_REFERENCE) --lef $(BSU2_BROKEN_VIEWS)/swapped_pins.lef \
+		> $(BSU2_BROKEN_VIEWS)/pin_order.log 2>&1; then echo "the pin order check passed two swapped pins"; exit 1; fi
+	grep "^pin order north: position [0-9]* holds haddr\[[01]\] where the reference has haddr\[[01]\], FAIL$$" \
+		$(BSU2_BROKEN_VIEWS)/pin_order.log || { cat $(BSU2_BROKEN_VIEWS)/pin_order.log; echo "the pin order check missed the swap"; exit 1; }
+
+	sed 's/^  SIZE 1648.32 BY 1103.76 ;$$/  SIZE 1648.8 BY 1103.76 ;/' $(BSU2_VIEWS_FROM)/views/bsu.lef > $(BSU2_BROKEN_VIEWS)/wide/bsu.lef
+	if cmp -s $(BSU2_VIEWS_FROM)/views/bsu.lef $(BSU2_BROKEN_VIEWS)/wide/bsu.lef; then echo "the outline to widen was not found"; exit 1; fi
+	if $(call check_view_files,$(BSU2_BROKEN_VIEWS)/wide,$(BSU2_BROKEN_VIEWS)/wide_check,$(BSU2_MACRO_LEFS),$(BSU2_CHECK_OPTIONS)) \
+		> $(BSU2_BROKEN_VIEWS)/wide.log 2>&1; then echo "the read-back passed a wider abstract"; exit 1; fi
+	grep "^MISS bsu.lef: SIZE 1648.8 BY 1103.76 is not the frozen outline 1648.32 BY 1103.76$$" $(BSU2_BROKEN_VIEWS)/wide.log \
+		|| { tail -20 $(BSU2_BROKEN_VIEWS)/wide.log; echo "the outline check missed the wider abstract"; exit 1; }
+
+	if $(call check_view_files,$(BSU2_VIEWS_FROM)/views,$(BSU2_BROKEN_VIEWS)/constant_check,$(BSU2_MACRO_LEFS),$(BSU2_WRONG_CONSTANTS)) \
+		> $(BSU2_BROKEN_VIEWS)/constant.log 2>&1; then echo "the read-back passed a driven flag given as constant"; exit 1; fi
+	grep "^MISS bsu.v: mbist_fail\[5\] is given as a constant output but is not driven by a tie cell$$" $(BSU2_BROKEN_VIEWS)/constant.log \
+		|| { tail -20 $(BSU2_BROKEN_VIEWS)/constant.log; echo "the read-back missed the driven flag"; exit 1; }
+	grep "^MISS bsu_slow.lib: output mbist_fail\[7\] has no timing arc$$" $(BSU2_BROKEN_VIEWS)/constant.log \
+		|| { tail -20 $(BSU2_BROKEN_VIEWS)/constant.log; echo "the read-back missed the flag without arcs"; exit 1; }
+
+	if $(call check_view_files,$(BSU2_VIEWS_FROM)/views,$(BSU2_BROKEN_VIEWS)/release_check,$(BSU2_MACRO_LEFS),--constant-outputs $(BSU2_CONSTANT_OUTPUTS)) \
+		> $(BSU2_BROKEN_VIEWS)/release_outline.log 2>&1; then echo "release 1.0's outline numbers fit the derivative"; exit 1; fi
+	grep "^MISS bsu.lef: the width 1648.32 um is not the floorplan's core and margins$$" $(BSU2_BROKEN_VIEWS)/release_outline.log \
+		|| { tail -20 $(BSU2_BROKEN_VIEWS)/release_outline.log; echo "the read-back took the derivative's outline without its settings"; exit 1; }
+	@echo "the derivative's read-back rejects the lost pin, the swapped pins, the wider outline, the wrong constant flags and release 1.0's outline"
 
 # layout picture
 bsu2-picture: $(BSU2_BUILD)/final/bsu_final.def

@@ -10,6 +10,9 @@ commands = parser.add_subparsers(dest="command", required=True)
 files = commands.add_parser("files", help="abstract, netlists, Liberty, SPEF, SDC and GDS against each other")
 files.add_argument("--views", required=True)
 files.add_argument("--floorplan", required=True, help="the floorplan script, for pin sides, layers and the core")
+files.add_argument("--settings", help="flow settings that the floorplan sources, whose outline numbers win")
+files.add_argument("--outline", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                   help="frozen die outline that the abstract's SIZE must equal")
 files.add_argument("--tech", required=True, help="the kit's technology LEF")
 files.add_argument("--macro-lefs", nargs="+", required=True)
 files.add_argument("--map", required=True, help="the kit's LEF/DEF layer map for KLayout")
@@ -18,6 +21,8 @@ files.add_argument("--chip", nargs="+", required=True, help="layers that belong 
 files.add_argument("--corners", nargs="+", required=True)
 files.add_argument("--modes", nargs="+", required=True)
 files.add_argument("--wrapper", required=True, help="netlist written for the timing read-back")
+files.add_argument("--constant-outputs", nargs="+", default=[], metavar="PORT",
+                   help="outputs tied off in the block, which have no timing arc")
 corners = commands.add_parser("corners", help="figures of the timing read-back, slowest corner first")
 corners.add_argument("figures", nargs="+")
 args = parser.parse_args()
@@ -175,6 +180,23 @@ for name in ("core_width", "core_height", "site_width", "row_height"):
     if not found:
         sys.exit(f"check views: {args.floorplan} does not set {name}")
     numbers[name] = float(found.group(1))
+
+# A settings file is sourced after these lines and before the margins are
+# derived, so its numbers stand in for the floorplan's own.
+if args.settings:
+    settings = read(args.settings)
+    taken = []
+    for name in ("core_width", "core_height", "site_width", "row_height"):
+        lines = re.findall(rf"^\s*set {name}\s+(.*?)\s*$", settings, re.M)
+        if not lines:
+            continue
+        if len(lines) > 1 or not re.fullmatch(r"[0-9]+(\.[0-9]+)?", lines[0]):
+            sys.exit(f"check views: {args.settings} sets {name} in a way this check does not read")
+        numbers[name] = float(lines[0])
+        taken.append(name)
+    if "core_width" not in taken or "core_height" not in taken:
+        sys.exit(f"check views: {args.settings} gives no core outline")
+    print(f"outline numbers from {args.settings}: " + ", ".join(f"{name} {numbers[name]}" for name in taken))
 for name, step in (("margin_x", "site_width"), ("margin_y", "row_height")):
     found = re.search(rf"^set {name} \[expr {{(\d+) \* \${step}}}\]", floorplan, re.M)
     if not found:
@@ -185,6 +207,13 @@ for size_name, value, core, margin in (("width", width, numbers["core_width"], m
                                        ("height", height, numbers["core_height"], margin_y)):
     if abs(value - core - 2 * margin) > 0.0005:
         miss(f"bsu.lef: the {size_name} {value} um is not the floorplan's core and margins")
+if args.outline:
+    frozen = to_box([0, 0] + args.outline)
+    if outline != frozen:
+        miss(f"bsu.lef: SIZE {size.group(1)} BY {size.group(2)} is not the frozen outline "
+             f"{args.outline[0]:g} BY {args.outline[1]:g}")
+    else:
+        print(f"outline {size.group(1)} BY {size.group(2)}, the frozen outline")
 keepout_left = snap(margin_x + numbers["core_width"] * 4 / 5, numbers["site_width"])
 keepout_bottom = margin_y + numbers["core_height"] - snap(numbers["core_height"] / 4, numbers["row_height"])
 keepout = to_box([keepout_left, keepout_bottom, width, height])
@@ -268,6 +297,33 @@ for supply in ("VDD", "VSS"):
     if not re.search(rf"\.{supply}\({supply}\)", pg_text):
         miss(f"bsu_pg.v: no cell connects to {supply}")
 
+# constant outputs
+# Each must be driven by a tie cell, directly or through buffers.
+constant = set(args.constant_outputs)
+for name in sorted(constant - {name for name, direction in ports.items() if direction == "output"}):
+    miss(f"bsu.v: {name} is given as a constant output but is no output of bsu")
+if constant:
+    cells_on = {}
+    body = re.search(r"^module bsu\b.*?^endmodule", text, re.M | re.S).group(0)
+    for master, _, pins_text in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", body, re.M | re.S):
+        connections = dict(re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", pins_text))
+        for net in connections.values():
+            cells_on.setdefault(net, []).append((master, connections))
+
+    def tied(net, depth=4):
+        for master, connections in cells_on.get(net, []):
+            if master in ("sg13g2_tielo", "sg13g2_tiehi"):
+                return True
+            if re.fullmatch(r"sg13g2_buf_\d+", master) and connections.get("X") == net and depth:
+                return tied(connections.get("A"), depth - 1)
+        return False
+
+    untied = sorted(name for name in constant if not tied(name))
+    for name in untied:
+        miss(f"bsu.v: {name} is given as a constant output but is not driven by a tie cell")
+    if not untied:
+        print(f"constant outputs {', '.join(sorted(constant))}: tied off in bsu.v")
+
 # Liberty of each corner
 outline_area = width * height
 corner_supply = {"slow": (1.08, 125), "typ": (1.2, 25), "fast": (1.32, -40)}
@@ -302,6 +358,16 @@ for corner in args.corners:
     for clock in ("clk", "hclk"):
         if not re.search(rf'pin\("{clock}"\) \{{\s*\n\s*direction : input;\s*\n\s*clock : true;', liberty):
             miss(f"bsu_{corner}.lib: {clock} is not a clock pin")
+    starts = [(found.start(), found.group(1)) for found in re.finditer(r'^\s*pin\("([^"]+)"\) \{', liberty, re.M)]
+    untimed = set()
+    for index, (start, name) in enumerate(starts):
+        end = starts[index + 1][0] if index + 1 < len(starts) else len(liberty)
+        if lib_pins.get(name) == "output" and not re.search(r"^\s*timing\s*\(\s*\)", liberty[start:end], re.M):
+            untimed.add(name)
+    for name in sorted(untimed - constant):
+        miss(f"bsu_{corner}.lib: output {name} has no timing arc")
+    for name in sorted(constant - untimed):
+        miss(f"bsu_{corner}.lib: {name} is given as a constant output but has a timing arc")
 
 # parasitics and constraints
 for corner in args.corners:

@@ -48,20 +48,25 @@ $(VIEW_FILES) &: $(VIEW_SOURCES) flow/views.tcl flow/lef_abstract.py $(CONSTRAIN
 # read-back of a views folder
 # $(call check_views,VIEWS,SCRATCH) reads every view back and fails on the
 # first step that finds a miss. A warning of the layout tool in a read-back
-# session counts as a miss.
+# session counts as a miss. A block on macros of its own gives their LEFs
+# as a third argument, and further options of flow/check_views.py as a
+# fourth; the timing sessions then need MACRO_NAMES set to match. A fifth
+# argument is a pattern of warnings that the block is known to raise.
 check_session = $(call backend_layout,flow/check_views.tcl,$(1)) || exit 1; \
-	if grep -q WARNING $(1); then grep WARNING $(1); echo "warnings in $(1)"; exit 1; fi; grep '^check views:' $(1)
+	if grep WARNING $(1) $(if $(2),| grep -v -E '$(2)') | grep -q .; then grep WARNING $(1); echo "warnings in $(1)"; exit 1; fi; \
+	$(if $(2),grep WARNING $(1) | sed 's/^/known: /';) grep '^check views:' $(1)
+check_view_files = $(PYTHON_EXE) flow/check_views.py files --views $(1) --floorplan flow/floorplan.tcl --tech $(TECH_LEF) \
+	--macro-lefs $(or $(3),$(MACRO_LEFS)) --map $(KIT)/libs.tech/klayout/tech/sg13g2.map \
+	--cover $(COVERED_LAYERS) --chip $(CHIP_LAYERS) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
+	--wrapper $(2)/views_top.v $(4)
 check_views = mkdir -p $(2) && \
-	$(PYTHON_EXE) flow/check_views.py files --views $(1) --floorplan flow/floorplan.tcl --tech $(TECH_LEF) \
-		--macro-lefs $(MACRO_LEFS) --map $(KIT)/libs.tech/klayout/tech/sg13g2.map \
-		--cover $(COVERED_LAYERS) --chip $(CHIP_LAYERS) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
-		--wrapper $(2)/views_top.v && \
+	$(call check_view_files,$(1),$(2),$(3),$(4)) && \
 	for corner in $(VIEW_CORNERS); do \
 		CHECK_VIEWS_DIR=$(1) CHECK_SCRATCH=$(2) CHECK_CORNER=$$corner \
-		$(call check_session,$(2)/check_$$corner.log); \
+		$(call check_session,$(2)/check_$$corner.log,$(5)); \
 		for mode in $(VIEW_MODES); do \
 			CHECK_VIEWS_DIR=$(1) CHECK_SCRATCH=$(2) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
-			$(call check_session,$(2)/check_$${corner}_$$mode.log); done; done && \
+			$(call check_session,$(2)/check_$${corner}_$$mode.log,$(5)); done; done && \
 	$(PYTHON_EXE) flow/check_views.py corners $(foreach corner,$(VIEW_CORNERS),$(2)/check_$(corner).txt)
 
 check-views: $(VIEW_FILES)
