@@ -61,17 +61,35 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} { dict set nets_before [$net getName] [net_pins $net] }
 }
 
-# repair of the last misses
-# Setup is repaired only at ends that miss and hold to a smaller margin than
-# on estimates, so that most of the routing stays.
-set hold_margin 0.05
+# repair on extracted timing
+# Setup is repaired to 0.75 ns, which this extraction reads about 0.1 ns
+# below sign-off's, so that the derivative keeps the slack of its first
+# full pass. Repaired at the ends that miss alone, it was left anywhere
+# from 0.44 to 0.72 ns by the spread of placement from run to run
+# (runs d3 and d8). Hold keeps 0.1 ns in hand, as on the estimates.
+set setup_margin 0.75
+set hold_margin 0.10
 source flow/margins.tcl
 set_dont_use $repair_dont_use
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# legalization of the new and resized cells alone
+# Every other cell is locked in place, so that the repair moves no clock
+# buffer and reroutes no more nets than it changed.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+puts "eco: [llength $locked] cells held in place while the repair was legalized"
 
 # wires of every net whose pins changed or moved
 set changed_nets 0
