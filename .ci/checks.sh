@@ -56,13 +56,14 @@ lane_releases() {
 
 # trial flows to global placement with their checks, equivalence and early sign-off: release 1.0, whose
 # floorplan gives the derivative its pin order, then the derivative; scan shift through every chain and
-# known outputs after reset, each with its rejected bad input
+# known outputs after reset, each with its rejected bad input, and the strict antenna report's reader
 lane_flow() {
     step flow make flow-ci
     step bsu2_flow make bsu2-flow-ci
     step defaults make defaults test-defaults
     step x_check make x-check test-x-check
     step scan_check make scan-check test-scan-check
+    step antenna_report make test-antenna-report
 }
 
 lane_function &
@@ -76,4 +77,4 @@ passed=$(cat build/ci/*.result | grep -c '^PASS')
 failed=$(cat build/ci/*.result | grep -c '^FAIL')
 grep -h '^FAIL' build/ci/*.result | while read -r _ name _; do echo "failed step: $name"; done
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 20 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 21 ]

@@ -557,21 +557,137 @@ no load to it without a buffer.
 Two-lane derivative
 -------------------
 
-The two-lane derivative (Two-lane derivative, release 1.4) has release 1.1's ports, registers, clocks,
-resets, budgets and pin order, on a smaller outline of 1,648.32 by 1,103.76 um with the keep-out in the
-north-east corner. Each edge keeps release 1.0's pins in release 1.0's order, at other positions. Its
-RTL is frozen and it has had its first full layout pass. Hand-off views are not yet built and it is not
-yet signed off, so a chip floorplan can take its outline and pin order, and nothing more.
+The two-lane derivative ``bsu2`` (Two-lane derivative, release 1.4) is a block of its own, with release
+1.1's ports, registers, clocks, resets, modes and port budgets on a smaller outline. Every mask of it
+is new, and the chip takes all of its views in place of release 1.1's. The figures below come from
+the derivative's final layout of run d12 and its sign-off run d13 unless another run is named.
 
-The chip sees these differences:
+Outline and pins
+~~~~~~~~~~~~~~~~
 
-* A frame takes 1,024 cycles with ``wt_ready`` high, a word on every other cycle.
-* Monopulse samples must be at least 1,280 cycles (9.6 us) apart for the latency bound of 320 cycles.
-  A closer sample waits for the frame that the previous measurement started, so its latency exceeds
-  the bound by the shortfall of the spacing, and in a run of such samples it grows with each sample.
-* ``mbist_fail`` bits 0 and 1 flag the position memories of lanes 0 and 1, bits 4 and 5 their trim
-  memories, and bits 2, 3, 6 and 7 read 0. The memory test takes 5,140 cycles (38.6 us).
-* The host's table addresses are unchanged.
+The block is 1,648.32 x 1,103.76 um (1.819 mm2) with its origin at the south-west corner. The core is
+1,632.96 x 1,088.64 um and starts at (7.68, 7.56) um. The process-monitor keep-out runs from
+x = 1,313.76 um and y = 824.04 um to the north-east corner of the die, and the abstract blocks it on
+every layer that the block owns, as in release 1.0. Each pin has release 1.0's edge, layer and shape,
+and along each edge the pins keep release 1.0's order at other positions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Layer
+     - Span of the pin centres (um)
+   * - north
+     - ``clk``, ``hclk``, ``rst_n``, ``hresetn``, AHB-Lite port, ``irq``
+     - 103
+     - Metal2
+     - x = 497.76 to 1,293.60
+   * - west
+     - ``imu_*``, ``mp_*``
+     - 131
+     - Metal3
+     - y = 824.46 to 967.26
+   * - east, below the keep-out
+     - ``wt_*``
+     - 100
+     - Metal3
+     - y = 317.10 to 782.46
+   * - south, east of row L0
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``mbist_*``
+     - 28
+     - Metal2
+     - x = 1,439.52 to 1,640.16
+
+The pin order against release 1.0 is judged by sign-off's frozen check from release 1.0's final layout
+and by ``make bsu2-check-views`` on the abstract.
+
+Power
+~~~~~
+
+The grid is release 1.0's: ``VDD`` and ``VSS`` on vertical TopMetal1 stripes 3.2 um wide at a pitch of
+100.8 um for each net, ``VDD`` centred at x = 78.08 um and ``VSS`` at x = 27.68 um plus multiples of
+100.8 um. They run from about y = 7 um to y = 1,097 um, except east of x = 1,313.76 um, where they
+stop at y = 822.40 um below the keep-out. The static IR drop was judged with feed
+points where the chip's TopMetal2 straps cross the stripes, ``VDD`` straps at y = 50 um and every
+200 um, ``VSS`` straps at y = 150 um and every 200 um (90 ``VDD`` and 83 ``VSS`` feed points,
+``signoff/bsu2_power_sources.toml``). The block's drop from those points was 0.106% (1.27 mV), and its
+power on the workload at the typical corner 24.3 mW, of which 7.3 mW is the clock tree. A chip grid
+with other straps must be judged again as in release 1.0.
+
+Clocks, resets and the macro clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Mean insertion and register skew, slow (fast)
+   * - ``clk``, 7.5 ns
+     - 1.697 ns and 0.310 ns (0.737 ns and 0.171 ns)
+   * - ``hclk``, 20 ns, asynchronous to ``clk``
+     - 0.525 ns and 0.013 ns
+
+The figures are those of ``make bsu2-skew``. Each macro's clock pins lead its registers by 0.67 to
+0.88 ns at the slow corner and 0.28 to 0.37 ns at the fast corner, which the views carry. The resets
+and their rules are release 1.0's: each asserted for at least 120 ns with both clocks running, and
+both together at power-up. The port registers' reset is a registered copy of the core reset, three
+cells below its select, with a worst recovery slack of 5.45 ns and removal slack of 0.41 ns.
+
+The port budgets, drivers and loads are release 1.0's, stated in this document's section Port budgets
+and drivers. The chip must time the block with propagated clocks against the insertion above, not
+release 1.1's.
+
+Test, memory test and sample spacing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Scan is release 1.0's: eight chains from ``scan_in[n]`` to ``scan_out[n]``, chains 0 to 6 on ``clk``
+(908 or 909 flops each) and chain 7 on ``hclk`` (289 flops), shifted at 40 ns with ``test_mode`` and
+``scan_en`` high. Capture patterns must be generated from the derivative's netlist.
+
+A rising edge on ``mbist_start`` runs March C- over the four macros, which takes 5,140 cycles
+(38.6 us). ``mbist_fail`` bits 0 and 1 flag the position memories of lanes 0 and 1 and bits 4 and 5
+their trim memories. Bits 2, 3, 6 and 7 have no macro and are tied to 0 in the netlist, so their
+outputs have no timing arc in the views.
+
+A frame takes 1,024 cycles with ``wt_ready`` high. The chip must keep monopulse samples at least 1,280
+cycles (9.6 us) apart for the tracking latency bound of 320 cycles: a closer sample waits for the
+frame that the previous measurement started, and its latency grows with each such sample by the
+shortfall of the spacing.
+
+Views
+~~~~~
+
+``make bsu2-views`` writes the same set of views as release 1.0 into ``build/bsu2/views`` (``bsu.lef``,
+``bsu_slow.lib``, ``bsu_typ.lib``, ``bsu_fast.lib``, ``bsu.v``, ``bsu_pg.v``, SPEF by corner, SDC by
+mode and resolved, ``bsu.gds``), each timing view in a session of its own. ``make bsu2-check-views``
+reads them back as in release 1.0, with the derivative's macros and outline, and also checks that the
+abstract's size is the frozen outline, that its signal pins lie on release 1.0's edges in release
+1.0's order, and that only the four tied ``mbist_fail`` bits lack timing arcs. On the views of run d12
+the read-back gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Late clock-to-output
+     - ``wt_ready`` hold
+     - Flat func setup and hold
+   * - slow
+     - 2.605 ns
+     - 1.132 ns
+     - +0.679 ns, +0.331 ns
+   * - typical
+     - 1.639 ns
+     - 0.723 ns
+     - +2.150 ns, +0.197 ns
+   * - fast
+     - 1.096 ns
+     - 0.494 ns
+     - +2.555 ns, +0.113 ns
+
+The chip must check for the derivative what it checks for release 1.0 below, over every new mask.
 
 What the chip must check
 ------------------------

@@ -200,17 +200,57 @@ dense (band 01), against 65%.
 Clock and reset trees
 ---------------------
 
-The ``clk`` tree is built as release 1.0's, with leaf clusters of eight sinks at most. Its 6,474 register
-clock pins lie 8 or 9 cells below the port: the root buffer, four to five levels of fanout eight, and the
-clock gates with their own buffers, against 8 or 9 on release 1.2. The ``hclk`` tree has three levels.
-Each macro has a clock buffer of its own, placed by the clock tree stage on a tap that brings the
-macro's clock pins ahead of its registers.
+The ``clk`` tree is built as release 1.0's, with leaf clusters of eight sinks at most. Each lane's
+pipeline gate clocks about 600 registers spread over a 600 by 850 um field, and the tree builder
+reached them four buffer levels below the gate, 0.3 to 0.4 ns after the free branches (run d3). The
+placement stage therefore splits each of the two gates by the placement of its sinks, halving the
+longer side of their field down to groups of at most 80 registers, and places a copy of the gate, on
+the same clock, enable and test enable, at the centre of each group. Each lane has eight such gates.
+The other gates, the engine's of 426 registers included, stay whole, because they reached their
+registers with the rest of the tree, and the engine's gate, split as well, left 0.18 ns of skew
+between the MAC's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner (run d12)
+     - Clock tree stage
+     - Final layout
+     - Run d3, final
+   * - ``clk`` insertion, mean over the registers
+     - 1.601 ns
+     - 1.697 ns
+     - 1.798 ns
+   * - ``clk`` skew among the registers
+     - 0.150 ns
+     - 0.310 ns
+     - 0.461 ns
+   * - lane pipeline registers, earliest to latest
+     - 1.552 to 1.636 ns
+     - 1.642 to 1.901 ns
+     - 1.704 to 2.145 ns
+   * - cells from the port to a register
+     - 8
+     - 7 to 8
+     - 8 to 9
+
+The figures come from ``make bsu2-branches``, which reports every gate of 40 registers or more with
+its copies, and ``make bsu2-skew``, which holds the skew to the 0.35 ns of the margin table. Each
+macro has a clock buffer of its own on an early tap of the ungated tree, which the clock tree stage
+chooses to bring the macro's clock pins 0.5 ns ahead of its registers at the fast corner, or up to
+0.15 ns less where no tap comes earlier. On the final layout the macros lead their registers by 0.28
+to 0.37 ns at the fast corner and by 0.67 to 0.88 ns at the slow corner, against 0.5 ns at both corners
+in placement's estimate. The earliest taps lie on the root net, so the lane 0 macros, farthest from the
+root, get the least. With the lane registers no longer late, the read paths of the trim macros bind
+setup (``make bsu2-read-paths``).
 
 The core reset gets a tree of four levels from its synchronizer, as in release 1.0. The registered copy
-that clears the port registers of the engine and the packer (101 loads at both ends of the die) now gets
-a tree of three levels as well, where release 1.2 had a chain of up to 12 buffers. Repair later put six
-buffers on the tree's root net, which is not held, so every port register lies 9 cells from the select
-(``make bsu2-figures``, run d2).
+that clears the port registers of the engine and the packer (101 loads at both ends of the die) gets a
+tree of three levels. Its edge register and test-mode select stand at the tree's top buffer, and the
+net between them is held with the rest of the tree, so that repair does not buffer it again. Every
+port register lies three cells below the select, where run d3 had nine. The worst recovery slack of
+the port reset is 5.449 ns at the slow corner and its worst removal slack 0.407 ns at the fast corner
+(``make bsu2-figures``, run d12).
 
 RTL freeze
 ----------

@@ -21,7 +21,7 @@ ifneq ($(BUILD_DIR),$(BSU2_BUILD))
 
 .PHONY: bsu2-sources bsu2-synth bsu2-floorplan bsu2-place bsu2-route bsu2-final bsu2-gds bsu2-design bsu2-equiv \
 	bsu2-early bsu2-check-floorplan bsu2-check-placed bsu2-ci bsu2-utilization bsu2-crossings bsu2-margins \
-	bsu2-figures bsu2-read-paths bsu2-scan-check bsu2-x-check bsu2-picture bsu2-flow-ci bsu2-rc bsu2-skew bsu2-bench bsu2-pin-order test-bsu2-pin-order bsu2-frozen-start bsu2-branches
+	bsu2-figures bsu2-read-paths bsu2-scan-check bsu2-x-check bsu2-picture bsu2-flow-ci bsu2-rc bsu2-skew bsu2-bench bsu2-pin-order test-bsu2-pin-order bsu2-frozen-start bsu2-branches bsu2-strict-antenna bsu2-paths test-antenna-report
 
 # release 1.1's sources with the grade's bench, then the derivative's RTL
 # and bench patches
@@ -39,6 +39,7 @@ bsu2-sources: $(BSU2_SRC)/applied
 # Release 1.0's floorplan gives the pin order, and every stage reads it.
 bsu2-synth: $(BSU2_SRC)/applied $(BUILD_DIR)/floorplan.odb
 	+$(bsu2_make) $(BSU2_BUILD)/synth/bsu_synth.v
+$(BSU2_BUILD)/synth/bsu_synth.v: bsu2-synth ;
 bsu2-floorplan: bsu2-synth
 	+$(bsu2_make) $(BSU2_BUILD)/stitch.odb
 bsu2-place: bsu2-floorplan
@@ -238,6 +239,54 @@ test-bsu2-check-views: $(BSU2_VIEW_FILES) $(BSU2_REFERENCE_SOURCES)
 	grep "^MISS bsu.lef: the width 1648.32 um is not the floorplan's core and margins$$" $(BSU2_BROKEN_VIEWS)/release_outline.log \
 		|| { tail -20 $(BSU2_BROKEN_VIEWS)/release_outline.log; echo "the read-back took the derivative's outline without its settings"; exit 1; }
 	@echo "the derivative's read-back rejects the lost pin, the swapped pins, the wider outline, the wrong constant flags and release 1.0's outline"
+
+# the kit's antenna deck made stricter
+# The kit's deck passes a gate whose net reaches a diode only through a
+# higher metal. The copy counts a diode only where the net's own area has
+# one, and the derivative's final GDS is run through it. The deck takes a
+# relative report path from the input's folder and exits 0 where it cannot
+# write the report, so the path is absolute and the report is read back.
+ANTENNA_DECKS := $(KIT)/libs.tech/klayout/tech/drc/rule_decks
+BSU2_ANTENNA := $(BSU2_BUILD)/antenna
+$(BSU2_ANTENNA)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
+	mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@.new
+	test $$(diff $< $@.new | grep -c '^>') -eq 4 || { echo "the antenna deck did not take the four changes"; exit 1; }
+	mv $@.new $@
+bsu2-strict-antenna: $(BSU2_ANTENNA)/strict.drc $(BSU2_BUILD)/final/bsu_final.gds
+	rm -f $(BSU2_ANTENNA)/strict.lyrdb
+	klayout -b -r $(BSU2_ANTENNA)/strict.drc -rd input=$(BSU2_BUILD)/final/bsu_final.gds -rd topcell=bsu \
+		-rd report=$(abspath $(BSU2_ANTENNA))/strict.lyrdb > $(BSU2_ANTENNA)/strict.log 2>&1 || { tail -20 $(BSU2_ANTENNA)/strict.log; exit 1; }
+	$(PYTHON_EXE) flow/antenna_report.py $(BSU2_ANTENNA)/strict.lyrdb
+
+# worst paths of the last sign-off run and the read paths by stage, for the
+# run record
+BSU2_TIMING := $(BSU2_SIGNOFF)/timing
+bsu2-paths: $(BSU2_FINAL)
+	+$(MAKE) --no-print-directory bsu2-read-paths > /dev/null
+	{ echo "Paths of the two-lane derivative, written by make bsu2-paths from sign-off's reports in $(BSU2_TIMING)"; \
+		echo "and the read paths of make bsu2-read-paths"; echo; \
+		$(PYTHON_EXE) flow/paths_excerpt.py --title "worst setup path, slow corner, sign-off" \
+			$(BSU2_TIMING)/*/slow_1p08V_125C/setup.rpt && \
+		$(PYTHON_EXE) flow/paths_excerpt.py --title "worst hold path, every mode and corner, sign-off" \
+			$(BSU2_TIMING)/*/*/hold.rpt && \
+		echo "== read paths of the four macros by stage, slow corner: clock arrival at the macro and at the capture register, advance and slack (ns)" && \
+		sed -n 's/^read path: //p' $(foreach stage,place cts global_route final,$(BSU2_BUILD)/read_paths_$(stage).log); \
+	} > runs/bsu2_paths.txt.new
+	test $$(grep -c '^== ' runs/bsu2_paths.txt.new) -eq 3 && test $$(grep -c 'u_macro' runs/bsu2_paths.txt.new) -ge 16
+	mv runs/bsu2_paths.txt.new runs/bsu2_paths.txt
+
+# the antenna report reader fails on a report with an item and on one that
+# cannot be read
+test-antenna-report:
+	mkdir -p $(BSU2_BUILD)/tests
+	if $(PYTHON_EXE) flow/antenna_report.py tests/cases/antenna_one.lyrdb > $(BSU2_BUILD)/tests/antenna_report.log 2>&1; \
+		then echo "the antenna report passed a report with an item"; exit 1; fi
+	grep -q "^strict antenna: 1 items in 2 rules (Ant.b_Metal2 1)$$" $(BSU2_BUILD)/tests/antenna_report.log
+	if $(PYTHON_EXE) flow/antenna_report.py README.md > $(BSU2_BUILD)/tests/antenna_report.log 2>&1; \
+		then echo "the antenna report passed a file that is no report"; exit 1; fi
+	@echo "the antenna report rejects an item and a file that is no report"
 
 # layout picture
 bsu2-picture: $(BSU2_BUILD)/final/bsu_final.def

@@ -241,6 +241,64 @@ causes and fixes.
      - 6 edges, 6 tracks
      - 0
      - 1,205,541
+   * - d4 (Two-lane derivative: closure)
+     - every clock gate over 80 registers split by placement, port reset root held; final layout,
+       skew 0.423 ns
+     - +0.640 (flow)
+     - 0
+     - +0.110 (flow)
+     -
+     - 0
+     - 1,207,959
+   * - d5 to d7 (Two-lane derivative: closure)
+     - routed trees evened in the ECO stage, by slack, by skew, with locked legalization; skew 0.420,
+       0.414 and 0.414 ns
+     - +0.600 to +0.680 (flow)
+     - 0
+     - +0.090 to +0.100 (flow)
+     -
+     - 0
+     - 1,203,538 to 1,203,550
+   * - d8 (Two-lane derivative: closure)
+     - only the lane pipeline gates split; skew 0.309 ns
+     - +0.440 (flow)
+     - 0
+     - +0.110 (flow)
+     - 5 edges, 7 tracks
+     - 0
+     - 1,211,668
+   * - d9 (Two-lane derivative: closure)
+     - ECO repair to 0.75 ns setup and 0.10 ns hold, trees evened last; skew 0.338 ns
+     - +0.750 (flow)
+     - 0
+     - +0.060 (flow)
+     - 5 edges, 7 tracks
+     - 0
+     - 1,207,900
+   * - d10, d11 (Two-lane derivative: closure)
+     - clock nets, then clock trunks, held during the ECO's route
+     - stopped in detailed route (DRT-0073)
+     -
+     -
+     - 5 edges, 7 tracks
+     -
+     -
+   * - d12 (Two-lane derivative: closure)
+     - ECO repair to 0.75 ns setup and 0.10 ns hold without evening; skew 0.310 ns
+     - +0.680 (flow)
+     - 0
+     - +0.140 (flow)
+     - 5 edges, 7 tracks
+     - 0
+     - 1,213,697
+   * - d13 (Two-lane derivative: closure)
+     - whole sign-off of ``bsu2`` on run d12: FAIL on record (setup and power moved), mutants open
+     - +0.675
+     - 0
+     - +0.122
+     - 5 edges, 7 tracks
+     - 0
+     - 1,213,697
 
 The first route stopped at global route, and its timing is the clock tree stage's, on estimates.
 The channel trial ran on a trial floorplan, which the committed floorplan then took over. The DRC
