@@ -92,7 +92,7 @@ signoff:
 	$(MAKE) -k regen-figures regen-masks test-mask-diff test-regen-eco regen-bench regen-bench-old \
 		regen-scan-check regen-x-check || status=1; \
 	$(MAKE) -k bsu2-figures bsu2-branches bsu2-rc bsu2-skew bsu2-crossings bsu2-read-paths bsu2-margins bsu2-utilization bsu2-check-placed \
-		bsu2-pin-order test-bsu2-pin-order bsu2-check-views test-bsu2-check-views test-antenna-report bsu2-bench bsu2-scan-check \
+		bsu2-pin-order test-bsu2-pin-order bsu2-check-views test-bsu2-check-views test-antenna-report bsu2-bench bsu2-wait2-invariant bsu2-wait2-invariant-bad bsu2-scan-check \
 		bsu2-x-check check-final-defs || status=1; \
 	wait $$antenna || status=1; tail -n 1 build/bsu2_strict_antenna.log; \
 	exit $$status
@@ -102,5 +102,6 @@ include flow/eco.mk
 include flow/grade150.mk
 include flow/regen150.mk
 include flow/bsu2.mk
+include tests/mutant_wait2/mutant_wait2.mk
 include tests/regen/regen.mk
 include tests/mask_diff/mask_diff.mk

@@ -37,10 +37,12 @@ lane_function() {
     step bench make bench
 }
 
-# sign-off of the sources of release 1.0 and of the two-lane derivative
+# sign-off of the sources of release 1.0 and of the two-lane derivative, and the invariant that makes
+# the derivative's surviving pipeline-enable mutant redundant, with a refuted claim
 lane_signoff() {
     step function_signoff signoff run signoff/bsu.toml --only lock,design,bench,coverage,mutants --out build/ci/function
     step bsu2 make bsu2-ci
+    step bsu2_wait2 make bsu2-wait2-invariant bsu2-wait2-invariant-bad
 }
 
 # releases 1.1 to 1.3: lock, design and bench of each patched copy, the bank load check with its bad copy,
@@ -77,4 +79,4 @@ passed=$(cat build/ci/*.result | grep -c '^PASS')
 failed=$(cat build/ci/*.result | grep -c '^FAIL')
 grep -h '^FAIL' build/ci/*.result | while read -r _ name _; do echo "failed step: $name"; done
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 21 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 22 ]

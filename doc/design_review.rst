@@ -16,7 +16,8 @@ trial placement of the grade. Findings H1 to H8 come from the review of the rele
 (Release 1.3: regeneration ceiling) against the requirements, made by a reviewer who had no part in
 the change, on its plan and on the first ECO layout that passed sign-off (run h1). Findings D1 to D5
 come from the review of the two-lane derivative's plan (Two-lane derivative) against the requirements,
-made before its RTL by a reviewer who had no part in the plan.
+made before its RTL by a reviewer who had no part in the plan. Findings D6 to D10 come from a reading
+of the derivative's first full pass (run d3) against its specification and its sign-off report.
 
 .. list-table::
    :header-rows: 1
@@ -518,3 +519,57 @@ made before its RTL by a reviewer who had no part in the plan.
      - None needed: the derivative is its own level with its own specification, which names its
        macros, and the product keeps its memories.
      - floorplan check of ``bsu2``: four lane macros of the named kinds (``make bsu2-check-floorplan``)
+   * - D6
+     - The frozen pin order stood as a tool limit, because sign-off read release 1.0's final DEF with the
+       derivative's 512-word macro views alone (ODB-0092). The layout tool's own database of release
+       1.0 was not tried, and sign-off's OpenROAD refuses it too (schema 0.139 against 0.129).
+     - minor
+     - Release 1.0's final layout is written as a database by sign-off's OpenROAD with its own 256-word
+       macro views (``flow/frozen_start.tcl``, ``make bsu2-frozen-start``), and the frozen check starts
+       from it. The tool row is gone, and ``make bsu2-pin-order`` stays as the project's own check.
+     - sign-off group frozen of ``bsu2``: ports and pin order, 2 of 2 (run d13)
+   * - D7
+     - Sign-off caught 25 of 30 mutants against 26. The fifth survivor holds ``tag[WAIT2].read`` at 0
+       in lane 0's pipeline clock enable, and it was called unreachable without a proof.
+     - minor
+     - None in the design, whose RTL is frozen. The term changes the enable only when WAIT2 holds the
+       read that opens a frame while WAIT1 and the lane input are empty, and the sweep always sends a
+       valid token right after that read. Whenever ``tag[WAIT2].read`` is 1, ``tag[WAIT2].valid``,
+       ``tag[WAIT1].valid`` or ``tag[WAIT1].read`` is 1, so the term is redundant. Stalls, table
+       accesses and memory-test aborts at every reachable offset around the opening read, and the
+       frame's last token, pass on the design and the mutant alike. The row in ``signoff/pending``
+       keeps the miss with this reason.
+     - ``make bsu2-wait2-invariant`` (the invariant proved on the whole RTL from reset) and
+       ``make bsu2-wait2-invariant-bad`` (a weaker claim refuted); the equivalence checker gave no
+       answer on the mutant (``make bsu2-wait2-proof``, a listed miss); run record Two-lane
+       derivative: the WAIT2 read term of the lane pipeline enable
+   * - D8
+     - The ``clk`` skew was 0.461 ns against the bound of 0.35 ns, and the macro clocks led their
+       registers by 0.85 to 0.99 ns at the slow corner against the 0.5 ns of the plan. Each lane's
+       pipeline gate clocked about 600 registers across a 600 by 850 um field, and its branch reached
+       them four buffer levels below the gate, 0.3 to 0.4 ns after the free branches.
+     - serious
+     - Each lane's pipeline gate is split by its sinks' placement into eight copies of at most 80
+       registers, each placed at its group (``flow/place2.tcl``). Gates of up to 500 registers stay
+       whole, because split as well the engine's gate left 0.18 ns of skew between the MAC's registers
+       (runs d4 and d7). The ECO stage repairs setup to 0.75 ns on extracted timing and legalizes only the new
+       and resized cells. Skew 0.150 ns at the clock tree stage and 0.310 ns on the final layout,
+       insertion 1.697 ns against 1.798 ns, 7 to 8 cells deep against 8 to 9. The macro clocks lead by
+       0.67 to 0.88 ns at slow and 0.28 to 0.37 ns at fast, so the trim macros' read paths now bind setup.
+     - ``make bsu2-branches`` (skew, insertion and depth by branch at the clock tree stage and on the
+       final layout), ``make bsu2-skew``, ``make bsu2-read-paths`` (run d12)
+   * - D9
+     - Repair put six buffers on the unheld root net of the port reset tree, so every port register lay
+       nine cells below its select.
+     - minor
+     - The edge register and its select are placed at the tree's top buffer, and the root net is held
+       like the rest of the tree (``flow/place2.tcl``). The port registers lie three cells below the
+       select. Worst recovery 5.449 ns at slow, worst removal 0.407 ns at fast.
+     - ``make bsu2-figures`` (``flow/measure_trees.tcl`` and ``flow/measure_resets.tcl``, run d12)
+   * - D10
+     - Global-route net capacitance lay within 10% of sign-off's extraction for 53.4% of the long nets,
+       against 90%.
+     - minor
+     - None: the spread follows the coupling that only the detailed route decides, as on release 1.0,
+       where three attempts missed the bar. The figure of the final run stays in ``signoff/pending``.
+     - ``make bsu2-rc`` (run d13)
