@@ -790,9 +790,16 @@ a measurement abort a measurement frame, a fault without the fault model, and
      - 25 of 30 caught against 26 (signoff/pending); 20 of 20 in the control logic
 
 Four survivors are release 1.0's. The fifth takes ``tag[WAIT2].read`` out of the lane pipeline's clock
-enable in ``bsu_lane.sv``. A probe over all 12 runs found that term never alone holding the pipeline
-busy, because a valid token always follows the read that opens a frame, and no bench input has been
-found that tells the mutant apart. The bench's run time is about 49 s in the second simulator against a
+enable in ``bsu_lane.sv``. The term decides the enable only when WAIT2 holds the read that opens a
+frame while WAIT1 and the lane input are empty, and the sweep always sends a valid token right after
+that read. Whenever ``tag[WAIT2].read`` is 1, ``tag[WAIT2].valid``, ``tag[WAIT1].valid`` or
+``tag[WAIT1].read`` is 1, which ``tests/mutant_wait2/invariant.sh`` proves on the whole RTL from reset
+(``make bsu2-wait2-invariant``), and the weaker claim ``tag[WAIT2].valid`` alone is refuted
+(``make bsu2-wait2-invariant-bad``). No bench input tells the mutant apart: stalls, table accesses and
+memory-test aborts at every reachable offset around the opening read, and the frame's last token, pass
+on the design and the mutant alike, and the invariant cannot be a bench assertion without hierarchical
+references. The mutant stays a listed miss (run record Two-lane derivative: the WAIT2 read term of the
+lane pipeline enable). The bench's run time is about 49 s in the second simulator against a
 budget of 60 s a run.
 
 Mutants

@@ -1,4 +1,4 @@
-Two-lane derivative: closure (runs d4 to d13)
+Two-lane derivative: closure (runs d4 to d14)
 =============================================
 
 The derivative's first full pass (run d3) met timing, DRC and LVS but left the ``clk`` skew at
@@ -7,8 +7,8 @@ the slow corner, the port reset nine cells below its select and the frozen pin o
 layout run below is ``make bsu2-gds`` with eight threads in ``build/bsu2``, judged at the clock tree
 stage and global route with ``make bsu2-branches`` and ``make bsu2-skew`` before the next. Runs
 marked as trials ran the changed stage by hand on a copy of the build folder from the run named,
-with the same inputs otherwise. Run d13 is the whole ``signoff run signoff/bsu2.toml`` on the layout
-of run d12.
+with the same inputs otherwise. Runs d13 and d14 are the whole ``signoff run signoff/bsu2.toml`` on
+the layout of run d12, the second with ``--record``.
 
 Attempts
 --------
@@ -76,6 +76,9 @@ Attempts
      - Whole sign-off of run d12's layout.
      - Every group passed but mutants (open, pending) and record (setup and power moved). Setup
        +0.675 ns, hold +0.122 ns.
+   * - d14
+     - The same with ``--record``, after the mutant's row took its proof.
+     - **SIGNOFF OPEN**, 29 passed, open: mutants. Figures recorded in ``runs/signoff.csv``.
 
 Causes
 ------
@@ -112,6 +115,19 @@ Run d13 ended::
             fail setup_slack_ns: 0.67495, recorded as 0.83039 (within 0.15)
     SIGNOFF FAIL bsu2 (not signed off): 29 passed; failed: record; open: mutants
 
+Run d14 ended::
+
+    PASS  frozen       2 of 2 items passed, 184 s
+    PASS  lvs          11 of 11 items passed, 519 s
+    OPEN  mutants      1 of 2 items passed, 547 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
+    PASS  drc          3 of 3 items passed, 1345 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF OPEN bsu2 (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+The surviving mutant and its proof have a run record of their own (Two-lane derivative: the WAIT2
+read term of the lane pipeline enable).
+
 Figures
 -------
 
@@ -121,7 +137,7 @@ Figures
 
    * - Figure
      - Run d3
-     - Run d12 and sign-off run d13
+     - Run d12, sign-off runs d13 and d14
    * - setup, func, slow, sign-off
      - +0.830 ns
      - +0.675 ns
@@ -146,3 +162,26 @@ Figures
    * - power on the workload, typical corner
      - 23.7 mW
      - 24.3 mW
+   * - IR drop (limit 3%), DRC, LVS
+     - 0.11%, 0, clean
+     - 0.106%, 0, clean
+   * - strict antenna deck on the final GDS
+     - not run
+     - 0 items in 31 rules
+   * - coverage, lines and branches; mutants, all and control
+     - 99.3%, 98.8%; 83.3%, 100%
+     - 99.3%, 98.8%; 83.3%, 100%
+   * - global-route WNS correlation (150 ps), RC correlation (90%)
+     - 20 ps, 53.4%
+     - 75 ps, 54.1% (missed)
+
+The views of run d12 were built and read back (``make bsu2-views bsu2-check-views``): the abstract is
+1,648.32 by 1,103.76 um, its 362 signal pins lie on release 1.0's edges in release 1.0's order, and the
+flat func setup on the slow view and parasitics is +0.679 ns. ``make test-bsu2-check-views`` showed the
+read-back rejecting a lost pin, two swapped pins, a wider outline, wrong constant flags and release
+1.0's outline numbers. The kit's antenna deck, made stricter so that a diode counts only on the
+net's own area (``make bsu2-strict-antenna``), found nothing on the final GDS in 10 minutes.
+
+Not checked: the placement margin of the flow (0.85 ns) is missed by 0.29 ns at placement, as in run
+d3, and the global-route margin (0.80 ns) by 0.20 ns; both are the flow's own stage margins, met again
+after the ECO's repair. Each layout run used one placement seed. Capture patterns are not generated.

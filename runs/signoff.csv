@@ -61,16 +61,16 @@ bsu150-regen,timed_endpoints,39635
 bsu150-regen,wire_length_um,3.70813e+06
 bsu2,bench_frame_cycles,1023
 bsu2,bench_track_latency_cycles,201
-bsu2,cell_area_um2,745896
+bsu2,cell_area_um2,754052
 bsu2,core_area_um2,1.77771e+06
 bsu2,die_area_um2,1.81935e+06
 bsu2,excepted_endpoints,422
 bsu2,exceptions,11
-bsu2,hold_slack_ns,0.109464
+bsu2,hold_slack_ns,0.12151
 bsu2,max_delays_ns,7.5
 bsu2,period_ns,7.5
-bsu2,power_mw,23.7235
-bsu2,setup_slack_ns,0.830389
+bsu2,power_mw,24.3213
+bsu2,setup_slack_ns,0.674955
 bsu2,synth_cells,30049
-bsu2,timed_endpoints,31233
-bsu2,wire_length_um,2.63674e+06
+bsu2,timed_endpoints,31261
+bsu2,wire_length_um,2.6399e+06

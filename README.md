@@ -12,7 +12,7 @@ of four 24-bit weights per frame. It is one flat IHP SG13G2 block with eight SRA
 *Routed layout of release 1.0: four macro rows with logic bands between them, the west channel and the
 gap in each row, and the keep-out in the north-east corner.*
 
-## Release 1.4, part one: two-lane derivative
+## Release 1.4: two-lane derivative
 
 The two-lane derivative `bsu2` (specification chapter Two-lane derivative) is release 1.1's function with
 two lanes at 133 MHz, on four 512-word macros (`RM_IHPSG13_1P_512x32_c2_bm_bist` and
@@ -21,30 +21,53 @@ registers, output words, clocks, modes, port budgets and pin order are release 1
 1,024 cycles, and monopulse samples must be at least 1,280 cycles (9.6 us) apart for the 320-cycle
 latency bound. Its sources are release 1.1's with `eco/lanes2.patch`, its bench the grade's with
 `eco/tb_lanes2.patch`, its constraints `constraints/bsu2_*.sdc`, its flow `flow/bsu2.mk` in
-`build/bsu2`, and its sign-off level `bsu2` (`signoff/bsu2.toml`).
+`build/bsu2`, and its sign-off level `bsu2` (`signoff/bsu2.toml`). Every mask is new, and the chip
+takes the derivative's own views (integration notes, section Two-lane derivative).
 
 <img src="runs/bsu2_layout_small.png" width="480" alt="routed layout of the derivative">
 
-*Routed layout of the derivative (run d2): rows L0 and L1 with the engine and lanes between them, the
+*Routed layout of the derivative (run d12): rows L0 and L1 with the engine and lanes between them, the
 north band west of the keep-out and the east strip beside the rows.*
 
-**RTL freeze.** The derivative's RTL is frozen at `eco/lanes2.patch` as of its first full pass (run
-d2), with its outline: die 1,648.32 x 1,103.76 um (1,819,349 um2), core 1,632.96 x 1,088.64 um,
-starting utilization 53.31% by `make bsu2-utilization` (target 53%), from a first synthesis of 30,053
-cells. The first global route on the outline ended with 6 gcell edges 6 tracks over their adjusted
-capacity (18 edges, 20 tracks after repair, all with free tracks).
+**Sign-off.** On the final layout (run d12), the whole `signoff run signoff/bsu2.toml` in both modes
+gave **SIGNOFF OPEN**, 29 passed, open only on mutants, a row of `signoff/pending` with its figure and
+reason (run d14, figures recorded in `runs/signoff.csv`). The derivative is therefore **not signed
+off**, and no check is open for any other reason: setup +0.675 ns and hold +0.122 ns, DRC 0, LVS
+clean, IR drop 0.106%, the frozen ports and pin order against release 1.0, bench, coverage, gate-level
+simulation and equivalence all pass. Releases 1.0 to 1.3 are unchanged, and `runs/final_defs.sha256`
+holds the ten synthesized netlists and final DEFs of the five layouts.
 
-**First full pass.** Scan (eight chains), clock trees, routing, an ECO stage, fill and GDS, then the
-whole `signoff run signoff/bsu2.toml` in both modes: **SIGNOFF OPEN**, 28 passed (run d3, figures
-recorded), so the derivative is **not signed off**. Open: mutants, 25 of 30 caught against 26, and
-the frozen pin order, which the sign-off command cannot compare against release 1.0's layout with its
-other macros. That item is a `tool:` row in `signoff/pending`, and `make bsu2-pin-order` stands in for
-it (every signal pin on release 1.0's edge in release 1.0's order; `make test-bsu2-pin-order` shows it
-rejecting two swapped pins). Setup +0.830 ns and hold +0.109 ns at sign-off, DRC 0, LVS clean, IR drop
-0.11%, 23.7 mW, frame 1,023 cycles, worst latency 201 cycles. The project's own checks miss the clk
-skew bound (0.461 ns against 0.35 ns) and the RC correlation (53.4% against 90%), both in
-`signoff/pending`. Releases 1.0 to 1.3 are unchanged: `make check-final-defs` passes after rebuilding
-them from the changed flow scripts. Run record: Two-lane derivative: first full pass.
+| Figure | Release 1.1 (runs e1 and e2) | Derivative (runs d12 to d14) |
+|---|---|---|
+| frame, worst tracking latency (bound 320 cycles) | 512, 198 cycles | 1,023, 201 cycles (205 in the bench's worst run) |
+| setup, func, slow, sign-off | +0.734 ns | +0.675 ns |
+| hold, every mode and corner, sign-off | +0.094 ns | +0.122 ns |
+| IR drop (limit 3%) | 0.118% (sign-off's ir group on release 1.1's layout, beside run d14) | 0.106% |
+| power on the workload, typical corner | 34.5 mW | 24.3 mW |
+| die area | 2.268 mm2 | 1.819 mm2 (1,648.32 x 1,103.76 um) |
+| cells at synthesis | 39,267 | 30,049 |
+| clk skew, slow (bound 0.35 ns) | 0.275 ns | 0.310 ns |
+| DRC, LVS, strict antenna deck | 0, clean, not run | 0, clean, 0 items |
+
+The RTL is frozen at `eco/lanes2.patch` since the first full pass (run d2), with the outline at 53.31%
+starting utilization. Closure (run record Two-lane derivative: closure) split each lane's pipeline
+clock gate into eight copies placed at their registers, which took the clk skew from 0.461 to 0.310 ns
+and the insertion from 1.80 to 1.70 ns, held the port reset's root net (three cells deep, not nine),
+and made the ECO stage repair setup to 0.75 ns on extracted timing. Setup fell from +0.830 to +0.675
+ns, because the trim macros' read paths, which repair cannot shorten, lost the 0.15 ns that their late
+capture registers gave them. Sign-off's frozen check judges the pin order from release 1.0's final
+layout written as a database with its own macro views (`make bsu2-frozen-start`); the `tool:` row is
+gone. The hand-off views are built and read back (`make bsu2-views bsu2-check-views`), with the
+abstract on the frozen outline and release 1.0's pin order. The strict copy of the kit's antenna deck
+finds nothing on the final GDS (`make bsu2-strict-antenna`).
+
+Open on the derivative (`signoff/pending`):
+
+- Mutants, 25 of 30 caught against 26. The fifth survivor removes a term of a lane's pipeline clock
+  enable that an invariant makes redundant, proved on the whole RTL from reset (`make
+  bsu2-wait2-invariant`); no bench input reaches it, and the equivalence checker gave no answer on it
+  (run record Two-lane derivative: the WAIT2 read term of the lane pipeline enable).
+- The global-route RC correlation, 54.1% against 90%, as on every layout of the project.
 
 ## Release 1.3
 
@@ -286,6 +309,15 @@ Known weaknesses:
   treating special nets as fixed metal, which the frozen check confirmed on this layout only.
   `request_wdata[7]` is at the library's fanout limit of eight after the change, and the four
   clusters nearest `u_regs` have no multiplexer left.
+- The derivative's macro clocks come from the ungated tree's earliest taps on the root net, so the
+  lane 0 macros, farthest from the root, lead their registers by 0.28 ns at the fast corner against
+  the 0.5 ns that placement assumes, and their read paths bind setup at +0.675 ns. The flow's own
+  placement margin (0.85 ns) is missed by 0.29 ns, and its global-route margin (0.80 ns) by 0.20 ns,
+  before the ECO's repair on extracted timing. Each layout ran with one placement seed.
+- The equivalence checker gives no answer on the derivative's surviving mutant, nor on an observable
+  one, within about 18 minutes (`make bsu2-wait2-proof bsu2-wait2-proof-bad`, listed misses outside
+  `make signoff`); the invariant proof stands for it, with the clock gate's bench model and the
+  macros' read data left free.
 
 Not checked on the block:
 
@@ -335,11 +367,15 @@ signoff/bsu2.toml` (the two-lane derivative). Where the sign-off command cannot 
 | `make regen-gds regen-design regen-synth` | the release 1.3 ECO on the grade's final layout to its GDS, its sign-off design file and the new RTL synthesized, in `build/bsu150_regen/` |
 | `make regen-figures regen-paths regen-masks regen-scan-check regen-x-check regen-picture` | the project's checks of the ECO layout, its paths and nets before and after, and the mask list against release 1.2 |
 | `make regen-bench regen-bench-old test-regen-eco test-mask-diff` | the new ceiling in the bench, the same bench failing on release 1.2's RTL, the ECO stage stopping on a net wired on Metal5, and the mask list on a moved shape |
-| `make check-final-defs` | the four synthesized netlists and final DEFs against the recorded checksums |
+| `make check-final-defs` | the five synthesized netlists and final DEFs against the recorded checksums |
 | `make bsu2-gds bsu2-design` | the two-lane derivative to its GDS and sign-off design file, in `build/bsu2/` |
 | `make bsu2-flow-ci bsu2-check-placed bsu2-utilization` | the derivative's floorplan and constraint checks, equivalence and early sign-off; density after repair; starting utilization |
 | `make bsu2-figures bsu2-rc bsu2-skew bsu2-crossings bsu2-read-paths bsu2-margins` | the derivative's figures: hold cells, clock and reset trees, spares, global-route WNS and RC correlation, clock skew, crossings of row L1, macro read paths by stage, stage margins |
 | `make bsu2-bench bsu2-scan-check bsu2-x-check bsu2-pin-order test-bsu2-pin-order bsu2-picture` | the derivative's own bench runs, scan shift, four-state check, release 1.0's pin order and its bad case, layout picture |
+| `make bsu2-views bsu2-check-views test-bsu2-check-views` | the derivative's hand-off views, read back on its outline and release 1.0's pin order, and the read-back's bad inputs |
+| `make bsu2-branches bsu2-paths bsu2-strict-antenna test-antenna-report` | clock arrival, depth and skew by branch at the clock tree stage and on the final layout; worst paths for the run record; the strict antenna deck on the final GDS and its report reader's bad inputs |
+| `make bsu2-frozen-start` | release 1.0's final layout as a database with its own macro views, the start of the derivative's frozen check |
+| `make bsu2-wait2-invariant bsu2-wait2-invariant-bad bsu2-wait2-proof bsu2-wait2-proof-bad` | the invariant that makes the derivative's surviving mutant redundant, a refuted weaker claim, and the equivalence checker's attempts on the mutant, which give no answer (listed misses) |
 
 `build/` may be a link to a larger disk. A stage is redone when the content of its inputs changes.
 
