@@ -648,8 +648,9 @@ Scan is release 1.0's: eight chains from ``scan_in[n]`` to ``scan_out[n]``, chai
 
 A rising edge on ``mbist_start`` runs March C- over the four macros, which takes 5,140 cycles
 (38.6 us). ``mbist_fail`` bits 0 and 1 flag the position memories of lanes 0 and 1 and bits 4 and 5
-their trim memories. Bits 2, 3, 6 and 7 have no macro and are tied to 0 in the netlist, so their
-outputs have no timing arc in the views.
+their trim memories. Bits 2, 3, 6 and 7 have no macro and read 0, so that the port and ``STATUS``
+keep release 1.1's layout of the flags. They are tied to 0 in the netlist, so their outputs have no
+timing arc in the views, and the chip must not time them.
 
 A frame takes 1,024 cycles with ``wt_ready`` high. The chip must keep monopulse samples at least 1,280
 cycles (9.6 us) apart for the tracking latency bound of 320 cycles: a closer sample waits for the

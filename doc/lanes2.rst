@@ -236,12 +236,13 @@ between the MAC's registers.
 
 The figures come from ``make bsu2-branches``, which reports every gate of 40 registers or more with
 its copies, and ``make bsu2-skew``, which holds the skew to the 0.35 ns of the margin table. Each
-macro has a clock buffer of its own on an early tap of the ungated tree, which the clock tree stage
-chooses to bring the macro's clock pins 0.5 ns ahead of its registers at the fast corner, or up to
-0.15 ns less where no tap comes earlier. On the final layout the macros lead their registers by 0.28
-to 0.37 ns at the fast corner and by 0.67 to 0.88 ns at the slow corner, against 0.5 ns at both corners
-in placement's estimate. The earliest taps lie on the root net, so the lane 0 macros, farthest from the
-root, get the least. With the lane registers no longer late, the read paths of the trim macros bind
+macro has a clock buffer of its own on a tap of the ungated tree. The clock tree stage picks the tap
+and the buffer's place whose arrival at the macro's clock pins comes nearest to 0.5 ns ahead of its
+registers at the fast corner, from taps that arrive at most 0.15 ns later than that asks. The earliest
+taps lie on the root net at the die's centre, and the buffer's wire to a macro adds to them, so the
+lane 0 macros, farthest from the root, get the least. On the final layout the macros lead their
+registers by 0.28 to 0.37 ns at the fast corner and by 0.67 to 0.88 ns at the slow corner, against
+0.5 ns at both corners in placement's estimate. With the lane registers no longer late, the read paths of the trim macros bind
 setup (``make bsu2-read-paths``).
 
 The core reset gets a tree of four levels from its synchronizer, as in release 1.0. The registered copy
