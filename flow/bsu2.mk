@@ -256,7 +256,7 @@ $(BSU2_ANTENNA)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	mv $@.new $@
 bsu2-strict-antenna: $(BSU2_ANTENNA)/strict.drc $(BSU2_BUILD)/final/bsu_final.gds
 	rm -f $(BSU2_ANTENNA)/strict.lyrdb
-	klayout -b -r $(BSU2_ANTENNA)/strict.drc -rd input=$(BSU2_BUILD)/final/bsu_final.gds -rd topcell=bsu \
+	klayout -b -r $(BSU2_ANTENNA)/strict.drc -rd input=$(abspath $(BSU2_BUILD))/final/bsu_final.gds -rd topcell=bsu \
 		-rd report=$(abspath $(BSU2_ANTENNA))/strict.lyrdb > $(BSU2_ANTENNA)/strict.log 2>&1 || { tail -20 $(BSU2_ANTENNA)/strict.log; exit 1; }
 	$(PYTHON_EXE) flow/antenna_report.py $(BSU2_ANTENNA)/strict.lyrdb
 
