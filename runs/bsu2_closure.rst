@@ -1,4 +1,4 @@
-Two-lane derivative: closure (runs d4 to d14)
+Two-lane derivative: closure (runs d4 to d15)
 =============================================
 
 The derivative's first full pass (run d3) met timing, DRC and LVS but left the ``clk`` skew at
@@ -79,6 +79,11 @@ Attempts
    * - d14
      - The same with ``--record``, after the mutant's row took its proof.
      - **SIGNOFF OPEN**, 29 passed, open: mutants. Figures recorded in ``runs/signoff.csv``.
+   * - d15
+     - ``make signoff`` from a clean checkout of commit e59dcd5 with an empty build folder, 101 minutes.
+     - All ten checksums equal. ``bsu``, ``bsu-band_eco``, ``bsu150`` and ``bsu150-regen`` **SIGNOFF
+       PASS**; ``bsu2`` **SIGNOFF OPEN**, 30 passed with record, open: mutants. Skew 0.310 ns, strict
+       antenna deck 0 items, views read back, invariant proof passed.
 
 Causes
 ------
@@ -124,6 +129,15 @@ Run d14 ended::
     PASS  drc          3 of 3 items passed, 1345 s
     PASS  goals        4 of 4 items passed, 0 s
     SIGNOFF OPEN bsu2 (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+Run d15 ended::
+
+    SIGNOFF PASS bsu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bsu-band_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bsu150: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bsu150-regen: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF OPEN bsu2 (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, faults
+    build/bsu2/final/bsu_final.def: OK
 
 The surviving mutant and its proof have a run record of their own (Two-lane derivative: the WAIT2
 read term of the lane pipeline enable).

@@ -299,6 +299,23 @@ causes and fixes.
      - 5 edges, 7 tracks
      - 0
      - 1,213,697
+   * - d14 (Two-lane derivative: closure)
+     - whole sign-off of ``bsu2`` with ``--record``: OPEN (mutants)
+     - +0.675
+     - 0
+     - +0.122
+     - 5 edges, 7 tracks
+     - 0
+     - 1,213,697
+   * - d15 (Two-lane derivative: closure)
+     - release 1.4: ``make signoff`` from a clean checkout of e59dcd5, four levels PASS, ``bsu2`` OPEN
+       (mutants), ten checksums equal
+     - +0.675
+     - 0
+     - +0.122
+     - 5 edges, 7 tracks
+     - 0
+     - 1,213,697
 
 The first route stopped at global route, and its timing is the clock tree stage's, on estimates.
 The channel trial ran on a trial floorplan, which the committed floorplan then took over. The DRC

@@ -29,6 +29,18 @@ takes the derivative's own views (integration notes, section Two-lane derivative
 *Routed layout of the derivative (run d12): rows L0 and L1 with the engine and lanes between them, the
 north band west of the keep-out and the east strip beside the rows.*
 
+**Release 1.4** is commit e59dcd5. `make signoff` from a clean checkout of it, with an empty build
+folder and the locked limits beside the clone (run d15, 101 minutes), built all five layouts and gave
+**SIGNOFF PASS** for `bsu` (30 passed), `bsu-band_eco` (31), `bsu150` (31) and `bsu150-regen` (31),
+and **SIGNOFF OPEN** for `bsu2` (30 passed, record included), open only on mutants. All ten synthesized
+netlists and final DEFs equal `runs/final_defs.sha256`, and every figure above was reproduced: the
+derivative's recorded figures within the record check, clk skew 0.310 ns, the branch table, reset
+slacks, the views' read-back and the strict antenna deck (0 items). The make ends with an error only
+from the project's listed misses (RC correlation on every layout, the grade's starting utilization
+and band densities, the release 1.1 ECO's global-route WNS correlation). Releases 1.0 to 1.3 stay
+signed off; the derivative is released **open** on its mutant bar, with the reason below. Later
+commits change documents and the strict deck's input path only.
+
 **Sign-off.** On the final layout (run d12), the whole `signoff run signoff/bsu2.toml` in both modes
 gave **SIGNOFF OPEN**, 29 passed, open only on mutants, a row of `signoff/pending` with its figure and
 reason (run d14, figures recorded in `runs/signoff.csv`). The derivative is therefore **not signed
