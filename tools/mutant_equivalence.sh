@@ -6,7 +6,7 @@
 # pipeline enable that the mutant drops, tag[WAIT2].read unless given. PROOF_THREADS and
 # PROOF_SECONDS bound the proof (4 threads, 1800 s).
 set -u
-cd "$(dirname "$0")/../.."
+cd "$(dirname "$0")/.."
 
 fail() {
   echo "wait2 mutant proof: FAIL $*"
