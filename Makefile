@@ -102,6 +102,10 @@ include flow/eco.mk
 include flow/grade150.mk
 include flow/regen150.mk
 include flow/bsu2.mk
+include flow/lp.mk
+include tools/lp_equivalence.mk
 include tests/mutant_wait2/mutant_wait2.mk
+include tests/mutant_survivors/mutant_survivors.mk
 include tests/regen/regen.mk
 include tests/mask_diff/mask_diff.mk
+include tests/power_groups/power_groups.mk

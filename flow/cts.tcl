@@ -40,8 +40,10 @@ set_dont_touch $root
 # detour around the macros that the tree's estimate crosses straight, and
 # the extracted skew rose to 0.61 ns.
 set max_skew 0.15
+set clock_tree_options {}
+if {[info exists ::env(FLOW_SETTINGS)]} { source $::env(FLOW_SETTINGS) }
 build_clock_tree $max_skew -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size 8 -sink_clustering_max_diameter 80 -apply_ndr none
+  -sink_clustering_size 8 -sink_clustering_max_diameter 80 -apply_ndr none {*}$clock_tree_options
 report_cts -out_file $build/reports/cts_summary.txt
 
 set ::clock_tree_built 1

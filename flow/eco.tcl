@@ -74,6 +74,12 @@ set_dont_use $repair_dont_use
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+set downsize 0
+if {[info exists ::env(FLOW_SETTINGS)]} { source $::env(FLOW_SETTINGS) }
+if {$downsize} {
+  source flow/downsize.tcl
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # legalization of the new and resized cells alone
