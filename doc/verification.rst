@@ -961,7 +961,7 @@ the current ``model/programs.asm``, and each must be checked again when the prog
        before its commit (309). The ``latency_inertial`` run abandons the program at each of these
        cycles.
    * - default
-     - ``bsu_mac.sv:259``, ``accumulate`` without the ``op`` test
+     - ``bsu_mac.sv:262``, ``accumulate`` without the ``op`` test
      - The accumulator then also takes the seed product when a commit word is in the accumulate stage.
        The write-back in that cycle belongs to the word before, a ``nop`` never writes, and the next
        issued word is the first of a program (0, 92 or 141) or word 310, all of which clear the
@@ -1033,7 +1033,10 @@ the current ``model/programs.asm``, and each must be checked again when the prog
        looks at ``rsp_valid``. A response left in the FIFO is popped and dropped at once, long before the
        slave can issue a core access after the release.
 
-None of these arguments is a formal proof. For the engine survivors of the default draw they were
+None of these arguments is a formal proof on release 1.0. On the two-lane derivative, whose RTL holds
+the same lines, the arguments for ``bsu.sv:401`` and ``bsu_mac.sv:105`` are proved from reset, the one
+for ``bsu_mac.sv:262`` gave no answer within 1,200 s, and the clock-edge mutant was not tried (run
+record Two-lane derivative: proofs on release 1.0's surviving mutants). For the engine survivors of the default draw they were
 also compared with the engine's pipeline in simulation: in the ``latency_inertial`` run the stale
 solution flag reached write-back four times, each time rewritten before the commit, and every issued
 commit word was followed by a word that clears the accumulator.
