@@ -6,7 +6,7 @@ requirements and working concrete cases through it: area and pin counts against 
 budgets across boundaries and corners, clock and power plans, and the design's own hazards. Each fault
 that could be shown with a failing case is listed below with its fix and the test or run that covers
 it. Findings R1 to R12 come from the first review of the plan, S1 to S5 from a second reading of
-the plan and the requirements, and P1 from the first global route, which changed the floorplan.
+the plan and the requirements, and C1 from the first global route, which changed the floorplan.
 Findings E1 to E9 come from the review of the release 1.1 change (Band settings at frame start)
 against the requirements, made before the ECO was written by a reviewer who had no part in the
 change, and E10 from the design of its structure. Findings G1 to G17 come from the review of the
@@ -18,6 +18,8 @@ the change, on its plan and on the first ECO layout that passed sign-off (run h1
 come from the review of the two-lane derivative's plan (Two-lane derivative) against the requirements,
 made before its RTL by a reviewer who had no part in the plan. Findings D6 to D10 come from a reading
 of the derivative's first full pass (run d3) against its specification and its sign-off report.
+Findings P1 to P5 come from the review of the power recovery plan (Power recovery) against the
+requirements, made before its RTL by a reviewer who had no part in the plan.
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +159,7 @@ of the derivative's first full pass (run d3) against its specification and its s
      - ``CTRL.TRACK_BEAM`` names the tracking beam. It is captured with each monopulse sample, and the
        measurement program uses that beam's line of sight.
      - bench run after a handover, compared bit-exact with the model
-   * - P1
+   * - C1
      - With a 60 um west channel and each row's two macros abutted, every net between two bands must
        cross a macro row through the west channel or round its east end. 646 such nets have all their
        pins in the western half, and the channel's 225 vertical tracks overflowed by 3,561 at global
@@ -573,3 +575,57 @@ of the derivative's first full pass (run d3) against its specification and its s
      - None: the spread follows the coupling that only the detailed route decides, as on release 1.0,
        where three attempts missed the bar. The figure of the final run stays in ``signoff/pending``.
      - ``make bsu2-rc`` (run d13)
+   * - P1
+     - The goal of 29.3 mW against the plan's estimate: the plan took a held register at 1.7 uW, so
+       gating its 2,062 enable registers could save 3.5 mW at most, and its estimate of 5 to 8 mW left
+       29.5 mW at the low end. Release 1.1's own report gives about 5 uW to every register on a free
+       clock, whether it toggles or not (5.05 uW for each pointing-vector bit, loaded once a frame).
+     - serious
+     - The breakdown is taken from release 1.1's report by register group and clock
+       (``flow/power_groups.py``), and each change is judged from that table, first on the placed
+       netlist. The gating of the lane stages by their tags assumed a token in every other cycle, but
+       a token comes in every cycle of a frame and a read in every other one, so only the element
+       stage, which loads on reads, is gated. The 41 gates of ``eco/lp.patch`` took the placed estimate
+       from 26.25 to 16.13 mW (runs p0 and p3) and the workload from 35.28 to 21.59 mW at sign-off on
+       release 1.1's function and the patch in this flow (runs p0 and p2).
+     - ``make power-groups-1-1``, ``make lp-power-placed`` and ``make lp-power-final`` (tables in
+       ``runs/``); the goal on ``power_mw`` in sign-off
+   * - P2
+     - Release 1.1's function started at 54.83% on this outline in the grade, against 53% within
+       0.45%, and its logic bands at 66.7% and 66.4% against 65%.
+     - serious
+     - The enable multiplexers that the gates replace take back area: 36,439 cells at synthesis against
+       39,267, and a starting utilization of 53.18% without the spare clusters, which take 1.49% of the
+       free core. The
+       bands still place at 66.6% and 67.2% (run p3), a row of ``signoff/pending`` with the grade's
+       reasoning.
+     - ``make lp-utilization`` and ``make lp-check-placed``
+   * - P3
+     - The chip cannot take the level with nothing else changed: release 1.1's integration notes ask it
+       to balance to 1.927 ns (slow) and 0.827 ns (fast) of ``clk`` insertion, gates at their sinks
+       moved the insertion by 0.23 ns in release 1.4, and the abstract's antenna figures change with
+       any new layout.
+     - serious
+     - The chip takes new timing views, abstract and GDS and balances to the level's insertion,
+       1.996 ns at slow and 0.854 ns at fast (run p3), 0.069 ns and 0.027 ns later than release 1.1.
+       The abstract equals release 1.1's but for the antenna lines.
+     - ``make lp-figures`` (insertion by corner), ``make lp-check-views`` (the abstract against
+       release 1.1's, pins and order)
+   * - P4
+     - Sizing down by setup slack alone can undo slew and capacitance repair (the 15-buffer edge-reset
+       chain, the 33-buffer ``operand_b`` chain) and ignores clock-gating checks, which the flow's
+       setup repair does not count.
+     - minor
+     - Only cells that setup repair enlarged are sized down, no further than their synthesized size,
+       and only where every path through them, gating checks included, keeps the stage's margin
+       (``flow/downsize.tcl``). Electrical and hold repair run after. In run p3 it sized down 321 of
+       440 such cells.
+     - sign-off's slack (gating included), slew, capacitance and fanout checks
+   * - P5
+     - Release 1.1's chains are 1,126 to 1,193 registers after the ECO's appended registers, and a new
+       stitch by location balances them, which a check against release 1.1's lengths would fail.
+     - minor
+     - Seven balanced ``clk`` chains of 1,163 or 1,164 registers and the ``hclk`` chain of 289, 8,431
+       in all as in release 1.1 (run p3).
+     - ``make lp-scan-check`` (shift through every chain of the final netlist) and the chain lengths of
+       ``make lp-check-placed``

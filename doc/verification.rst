@@ -802,6 +802,24 @@ references. The mutant stays a listed miss (run record Two-lane derivative: the 
 lane pipeline enable). The bench's run time is about 49 s in the second simulator against a
 budget of 60 s a run.
 
+Power recovery
+~~~~~~~~~~~~~~
+
+The power recovery level runs the grade's bench unchanged on release 1.1's RTL with ``eco/lp.patch``
+(``make lp-ci``, ``make lp-function``). Every output is the same in every cycle as for release 1.1, so
+each check of the bench stands as it is. Coverage is 99.3% of lines and 98.7% of branches, the one new
+uncovered arm being the hold arm of ``hrdata``'s load conditions in ``bsu_ahb.sv``, reached only in test
+mode. Sign-off's draw catches 27 of 30 mutants and 20 of 20 in control logic, after one mutant proved
+equivalent and one set aside for a RAM's idle pins. Two survivors drop terms of the memory-test fail
+gate's enable, which only a memory that fails its test can show, as for release 1.0's survivors in
+``bsu_mbist.sv``, and the third is release 1.0's solution-enable term of ``bsu_mac.sv``.
+
+Internal registers hold other values than release 1.1's in cycles in which nothing reads them, so the
+patched RTL is compared with release 1.1's by the equivalence checker from reset
+(``tools/lp_equivalence.sh``). The first run found the idle macros' address pins different, and with
+those pins masked alike in both designs it gave no answer within its budget, a listed miss (run record
+Power recovery: closure).
+
 Mutants
 -------
 

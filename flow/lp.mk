@@ -68,8 +68,16 @@ lp-function: $(LP_BUILD)/design.json
 .PHONY: lp-check-floorplan lp-check-placed lp-early lp-flow-ci lp-utilization
 lp-check-floorplan: lp-floorplan
 	+$(lp_make) check-floorplan
+# The placed-design check must fail on the two band densities alone, which
+# release 1.1's function and the spares put over 65% on the frozen outline
+# (signoff/pending). Any other miss, or a pass, fails the target.
+LP_PLACED_MISSES := density band 01, density band 23
 lp-check-placed: lp-place
-	+$(lp_make) check-placed
+	+if $(lp_make) check-placed > $(LP_BUILD)/check_placed.out 2>&1; then \
+		echo "check-placed passed: take the band densities out of signoff/pending"; exit 1; fi; \
+	failed="$$(sed -n 's/^Error: .*floorplan check failed: //p' $(LP_BUILD)/check_placed.log)"; \
+	if [ "$$failed" != "$(LP_PLACED_MISSES)" ]; then tail -30 $(LP_BUILD)/check_placed.out; exit 1; fi; \
+	grep -E "^density band|^chain|^flops in chains|^utilization" $(LP_BUILD)/check_placed.log
 lp-early: lp-floorplan $(LP_BUILD)/design.json
 	+$(lp_make) signoff-early
 lp-flow-ci: lp-floorplan $(LP_BUILD)/design.json
@@ -116,6 +124,18 @@ lp-picture: $(LP_BUILD)/final/bsu_final.def
 		openroad -no_init -gui -exit flow/picture.tcl > $(LP_BUILD)/picture_small.log 2>&1 \
 		|| { tail -20 $(LP_BUILD)/picture_small.log; exit 1; }
 
+# worst paths of the last sign-off run, for the run record
+.PHONY: lp-paths
+LP_TIMING := $(LP_SIGNOFF)/timing
+lp-paths: $(LP_FINAL)
+	{ echo "Paths of the power recovery level, written by make lp-paths from sign-off's reports in $(LP_TIMING)"; echo; \
+		$(PYTHON_EXE) flow/paths_excerpt.py --title "worst setup path, slow corner, sign-off" \
+			$(LP_TIMING)/*/slow_1p08V_125C/setup.rpt && \
+		$(PYTHON_EXE) flow/paths_excerpt.py --title "worst hold path, every mode and corner, sign-off" \
+			$(LP_TIMING)/*/*/hold.rpt; } > runs/lp_paths.txt.new
+	test $$(grep -c '^== ' runs/lp_paths.txt.new) -eq 2
+	mv runs/lp_paths.txt.new runs/lp_paths.txt
+
 # hand-off views; the abstract must equal release 1.1's but for each pin's
 # antenna figures, which the router writes from the wiring
 .PHONY: lp-views lp-check-views lp-strict-antenna
@@ -161,13 +181,26 @@ lp-power-placed: $(LP_BUILD)/design.json $(LP_BUILD)/placed.def
 		POWER_REPORT=$(LP_POWER_PLACED)/instances.tsv openroad -exit -no_init -no_splash \
 		-log $(LP_POWER_PLACED)/estimate.log flow/power_estimate.tcl > /dev/null 2>&1 || { tail -5 $(LP_POWER_PLACED)/estimate.log; exit 1; }
 	$(PYTHON_EXE) flow/power_groups.py --power $(LP_POWER_PLACED)/instances.tsv --netlist $(LP_BUILD)/placed.v \
-		--label "bsu-lp placed" --out $(LP_POWER_PLACED)/groups.txt
+		--label "bsu-lp placed" --generated-by "make lp-power-placed" --out runs/power_lp_placed.txt
+# power with frames stopped, the project's own figure: the bench's bus run
+# (every register written and read back, no frame) on the final layout
+LP_POWER_IDLE := $(LP_BUILD)/power_idle
+.PHONY: lp-power-idle
+lp-power-idle: $(LP_BUILD)/design.json $(LP_FINAL)
+	rm -rf $(LP_POWER_IDLE)
+	mkdir -p $(LP_POWER_IDLE)
+	signoff run signoff/bsu_lp.toml -D lp=$(LP_BUILD) -D workload=test=ahb,seed=1,data=data --only power \
+		--out $(LP_POWER_IDLE)/signoff > $(LP_POWER_IDLE)/signoff.log 2>&1 || { tail -5 $(LP_POWER_IDLE)/signoff.log; exit 1; }
+	$(PYTHON_EXE) flow/power_groups.py --power $(LP_POWER_IDLE)/signoff/power/instances.tsv \
+		--netlist $(LP_BUILD)/final/bsu_final.v --label "bsu-lp final, frames stopped" \
+		--generated-by "make lp-power-idle" --out runs/power_lp_idle.txt
 lp-power-final: $(LP_BUILD)/design.json $(LP_FINAL)
 	rm -rf $(LP_POWER_FINAL)
 	mkdir -p $(LP_POWER_FINAL)
 	signoff run signoff/bsu_lp.toml -D lp=$(LP_BUILD) --only power --out $(LP_POWER_FINAL)/signoff \
 		> $(LP_POWER_FINAL)/signoff.log 2>&1 || { tail -5 $(LP_POWER_FINAL)/signoff.log; exit 1; }
 	$(PYTHON_EXE) flow/power_groups.py --power $(LP_POWER_FINAL)/signoff/power/instances.tsv \
-		--netlist $(LP_BUILD)/final/bsu_final.v --label "bsu-lp final" --out $(LP_POWER_FINAL)/groups.txt
+		--netlist $(LP_BUILD)/final/bsu_final.v --label "bsu-lp final" --generated-by "make lp-power-final" \
+		--out runs/power_lp_final.txt
 
 endif

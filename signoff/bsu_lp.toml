@@ -6,11 +6,15 @@ patience = 4
 [vars]
 lp = "build/lp"
 layout = "final/bsu_final"
+workload = "test=workload,data=data"
 
 [files]
 synth = "$lp/synth/bsu_synth.v"
 def = "$lp/$layout.def"
 gds = "$lp/final/bsu_final.gds"
+
+[power]
+workload = "$workload"
 
 [frozen]
 start = "build/eco/final/bsu_final.def"
