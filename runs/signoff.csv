@@ -29,6 +29,21 @@ bsu-band_eco,setup_slack_ns,0.73391
 bsu-band_eco,synth_cells,39267
 bsu-band_eco,timed_endpoints,39635
 bsu-band_eco,wire_length_um,3.87898e+06
+bsu-lp,bench_frame_cycles,512
+bsu-lp,bench_track_latency_cycles,198
+bsu-lp,cell_area_um2,953547
+bsu-lp,core_area_um2,2.22185e+06
+bsu-lp,die_area_um2,2.26838e+06
+bsu-lp,excepted_endpoints,422
+bsu-lp,exceptions,11
+bsu-lp,hold_slack_ns,0.136461
+bsu-lp,max_delays_ns,7.5
+bsu-lp,period_ns,7.5
+bsu-lp,power_mw,21.6256
+bsu-lp,setup_slack_ns,0.412203
+bsu-lp,synth_cells,36439
+bsu-lp,timed_endpoints,39715
+bsu-lp,wire_length_um,3.5644e+06
 bsu150,bench_frame_cycles,512
 bsu150,bench_track_latency_cycles,198
 bsu150,cell_area_um2,974926
