@@ -705,3 +705,69 @@ The chip must check these, because the block's sign-off did not:
   parasitics, and the crossings of the chip's own paths into ``clk`` and ``hclk``.
 * Antenna rules on the nets that cross the block's edge, with the block's pin antenna areas.
 * Spacing between the process monitor and the block's shapes at the edges of the keep-out.
+
+Release 1.5
+-----------
+
+Release 1.5 (``bsu-lp``, Power recovery) is release 1.1's function with clock gates on its register
+groups, laid out anew on release 1.1's outline, pins, macro rows and grid, with the grade's spare
+clusters. The ports, pins, pin order, outline, clocks, modes, port budgets, register map and output
+words are release 1.1's, and every output is the same in every cycle. ``make lp-views`` builds its
+views in ``build/lp/views``, and ``make lp-check-views`` reads them back, compares the abstract with
+release 1.1's after the header, leaving out the antenna lines, and checks the pin order along each
+edge. The figures come from the final layout of run p3 and its sign-off run p4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.5 against release 1.1
+     - The chip
+   * - ``bsu.lef``
+     - identical but for the antenna figures of each pin (2,173 lines against 2,034, 1,463 differing),
+       which the router writes from the new wiring
+     - keeps the outline, pins and obstructions, and runs its antenna check on the edge nets again
+   * - pins, pin order, outline, power feed and straps
+     - unchanged (the frozen check of the level's sign-off, and the same grid script and feed points)
+     - keeps its floorplan, power connections and feed points
+   * - ``bsu.v``, ``bsu_pg.v``, SPEF, GDS
+     - new layout, every mask new, with 119 spare clusters
+     - takes them again for LVS, DRC, fill, chip timing and simulation
+   * - ``bsu_slow.lib``, ``bsu_typ.lib``, ``bsu_fast.lib``
+     - new arcs, the same pins; latest clock to output 2.618, 1.658 and 1.112 ns at slow, typical and
+       fast
+     - times every port again and balances its clock to the new insertion
+   * - SDC
+     - release 1.1's
+     - keeps them
+
+.. list-table:: Clock insertion and skew (``make lp-figures``)
+   :header-rows: 1
+
+   * - Port
+     - Release 1.1, slow (fast)
+     - Release 1.5, slow (fast)
+   * - ``clk`` mean insertion
+     - 1.927 ns (0.827 ns)
+     - 1.996 ns (0.854 ns)
+   * - ``clk`` register skew
+     -
+     - 0.326 ns at slow
+   * - ``hclk`` mean insertion
+     -
+     - 1.016 ns at slow
+
+The chip's ``clk`` tree must arrive 0.069 ns earlier at slow and 0.027 ns earlier at fast than for
+release 1.1 to keep the same balance. The macros' clock pins lead their registers by 0.392 to 0.479 ns
+at the fast corner, as the views carry.
+
+The power on the workload at the typical corner is 21.63 mW, against 34.46 mW for release 1.1, by
+group in ``runs/power_lp_final.txt``. With frames stopped, the project's own figure from the bench's
+bus run (every register written and read back and table words checked, no frame, ``make
+lp-power-idle``) is 11.90 mW, of which 4.47 mW in the macros, 3.81 mW in clock buffers and 3.09 mW in
+registers, 2.40 mW of them on the free ``clk``. The static IR drop from the same feed
+points as release 1.1 is 0.125% (1.50 mV), against 0.118% for release 1.1.
+
+The scan chains are stitched anew by location: seven ``clk`` chains of 1,163 or 1,164 registers and
+the ``hclk`` chain of 289, 8,431 in all as in release 1.1, so capture patterns must be made again.
+Every new clock gate opens with ``test_mode``.

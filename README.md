@@ -12,6 +12,79 @@ of four 24-bit weights per frame. It is one flat IHP SG13G2 block with eight SRA
 *Routed layout of release 1.0: four macro rows with logic bands between them, the west channel and the
 gap in each row, and the keep-out in the north-east corner.*
 
+## Release 1.5: power recovery
+
+Release 1.5 (`bsu-lp`, specification chapter Power recovery) is release 1.1's function at lower
+power, a block that the chip wires in place of release 1.1: the same ports, pins, pin order, outline,
+clocks, modes, port budgets, register map and output words, and the same output in every cycle. Its
+sources are release 1.1's with `eco/lp.patch`, which puts 2,523 of the 8,431 registers behind 41 new
+clock gates, each the project's `bsu_clock_gate` opened by `test_mode`; its bench is the grade's,
+unchanged. The layout is new, on release 1.1's floorplan, macro rows, grid and pin positions, with
+the grade's spare clusters, gates placed at their sinks and a tree built with the twofold buffer at
+its leaves (`flow/lp.mk`, `flow/settings_lp.tcl`, `flow/place_lp.tcl`, in `build/lp`). Its sign-off
+level is `bsu-lp` (`signoff/bsu_lp.toml`), which freezes ports, pins, pin order and outline against
+release 1.1's final layout. Every mask is new, and the chip takes the level's own views (integration
+notes, section Release 1.5).
+
+<img src="runs/lp_layout_small.png" width="480" alt="routed layout of the power recovery level">
+
+*Routed layout of the power recovery level (run p3), on release 1.1's outline and macro rows.*
+
+**Release 1.5** is stated here by its commit and the run of `make signoff` from a clean checkout of it
+once that run has ended.
+
+**Sign-off.** On the final layout (run p3), the whole `signoff run signoff/bsu_lp.toml --record` gave
+**SIGNOFF PASS**, 30 passed (run p4, figures in `runs/signoff.csv`): 21.63 mW on the workload against
+the goal of at most 29.3 mW and release 1.1's 34.46 mW. The level spends 0.322 ns of release 1.1's
+setup slack and gains 0.042 ns of hold slack for 12.84 mW (37%) less power.
+
+| Figure | Release 1.1 (runs e1 and e2) | Release 1.5 (runs p3 and p4) |
+|---|---|---|
+| power on the workload, typical corner (goal 29.3 mW) | 34.46 mW | 21.63 mW |
+| region stage of the four lanes | 7.43 mW | 0.62 mW |
+| lane pipelines with the macros | 14.44 mW | 13.29 mW |
+| packer | 3.84 mW | 1.73 mW |
+| FIFOs, table port, sweep, memory test, AHB slave | 3.84 mW | 1.25 mW |
+| register file, attitude state, registers | 1.26 mW | 1.06 mW |
+| clock cells shared by several groups | 3.53 mW | 2.32 mW |
+| by class: registers, clock buffers, clock gates, logic, macros | 19.91, 9.10, 0.25, 3.88, 1.32 mW | 10.88, 5.45, 0.36, 3.80, 1.14 mW |
+| setup, func, slow, sign-off (at least +0.30 ns) | +0.734 ns | +0.412 ns |
+| hold, every mode and corner, sign-off (at least +0.05 ns) | +0.094 ns | +0.136 ns |
+| clk skew, slow (bound 0.35 ns) | 0.275 ns | 0.326 ns |
+| clk mean insertion, slow (fast) | 1.927 ns (0.827 ns) | 1.996 ns (0.854 ns) |
+| macros' clock lead at fast | 0.35 to 0.45 ns | 0.392 to 0.479 ns |
+| IR drop (limit 3%) | 0.118% | 0.125% |
+| cells at synthesis | 39,267 | 36,439 |
+| starting utilization (53% within 0.45%) | 53.20% | 53.18% |
+| logic band densities 01, 23 (at most 65%) | 64.7% at most | 66.6%, 67.2% (missed) |
+| registers on scan chains | 8,431 | 8,431 (seven clk chains of 1,163 or 1,164, hclk 289) |
+| DRC, LVS, strict antenna deck | 0, clean, not run | 0, clean, run in the release run |
+
+Power by group is sign-off's per-instance power report split by `flow/power_groups.py` (`make
+power-groups-1-1 lp-power-final`, tables in `runs/power_release_1_1.txt` and `runs/power_lp_final.txt`;
+run record Power recovery: closure). The region stage's banks load once a frame and now sit behind
+their gates; the lane pipelines, which take a token in every cycle of a frame, hold 61% of the
+remaining power. With frames stopped, the project's own figure from the bench's bus run is 11.90 mW
+(`make lp-power-idle`), not a sign-off figure. The chip's `clk` tree must arrive 0.069 ns earlier at
+slow and 0.027 ns earlier at fast than for release 1.1.
+
+Open on the power recovery level (`signoff/pending`):
+
+- The equivalence of the patched RTL with release 1.1's: with the idle macro pins masked alike, the
+  checker gave no answer in 1,355 s (`make lp-rtl-equivalence`, exit 2; its bad copy is found in
+  296 s). Unmasked, it finds the idle macros' address pins different, which the held table copies
+  drive while a macro ignores them.
+- The logic band densities, 66.6% and 67.2% against 65%, as on the grade: release 1.1's function and
+  the spare clusters on the outline frozen for release 1.0.
+- The global-route RC correlation, 53.4% against 90%, as on every layout of the project.
+
+The mutant draw catches 27 of 30. Two survivors are terms of the memory-test fail gate's enable, which
+only a failing memory can show, and the third is release 1.0's solution-enable term, proved on the
+derivative's RTL (run record Two-lane derivative: proofs on release 1.0's surviving mutants). The strict antenna deck's
+input path in `flow/bsu2.mk` changed after release 1.4's commit e59dcd5 (78cae09) from a relative to
+an absolute path. Both forms read the same layout: the deck run on the kit's cell library with either
+form wrote identical reports, and run d15 ran the deck from a clean checkout of e59dcd5 itself.
+
 ## Release 1.4: two-lane derivative
 
 The two-lane derivative `bsu2` (specification chapter Two-lane derivative) is release 1.1's function with
@@ -330,6 +403,13 @@ Known weaknesses:
   one, within about 18 minutes (`make bsu2-wait2-proof bsu2-wait2-proof-bad`, listed misses outside
   `make signoff`); the invariant proof stands for it, with the clock gate's bench model and the
   macros' read data left free.
+- The power recovery level spends 0.322 ns of release 1.1's setup slack; its worst path ends on a
+  register behind the table port's new response gate, clocked 0.39 ns early. Its `clk` skew of 0.326
+  ns lies 24 ps inside the bound, and the tree arrives 0.069 ns later than release 1.1's at slow.
+  Sizing down the cells that setup repair enlarged saved 0.015 mW on run p1's layout. The lane stages
+  other than the element stage are not gated, since their tags are valid through each frame. The two
+  surviving mutants in the memory-test fail gate's enable need a failing memory, which neither the
+  bench nor the behavioural macros give. The frames-stopped power is the project's own figure.
 
 Not checked on the block:
 
@@ -351,8 +431,8 @@ sign-off, Verilator, OpenROAD (pictures), KLayout, Python 3 with NumPy and the K
 and the IHP SG13G2 kit under `$PDK_ROOT` with the flow platform under `$FLOW_HOME`. Only `SIGNOFF
 PASS` from `signoff run signoff/bsu.toml` (release 1.0), `signoff run signoff/bsu_band_eco.toml`
 (release 1.1), `signoff run signoff/bsu150.toml` (release 1.2) and `signoff run
-signoff/bsu150_regen.toml` (release 1.3) counts as signed off, and, once it passes, from `signoff run
-signoff/bsu2.toml` (the two-lane derivative). Where the sign-off command cannot judge an item, a row of
+signoff/bsu150_regen.toml` (release 1.3) and `signoff run signoff/bsu_lp.toml` (release 1.5) counts
+as signed off, and, once it passes, from `signoff run signoff/bsu2.toml` (the two-lane derivative). Where the sign-off command cannot judge an item, a row of
 `signoff/pending` beginning with `tool:` says so and names the project's own check that stands in.
 
 ## Use
@@ -368,7 +448,7 @@ signoff/bsu2.toml` (the two-lane derivative). Where the sign-off command cannot 
 | `make views check-views` | the hand-off views, and each read back |
 | `make defaults` | cell lists, layer RC, tracks and stage margins for the blocks that follow |
 | `make figures compare-paths` | the project's own figures of the layout |
-| `make signoff` | every stage to GDS, views, defaults, the whole sign-off runs and the project's checks, for release 1.0, the release 1.1 ECO, the release 1.2 grade, its release 1.3 ECO and the two-lane derivative |
+| `make signoff` | every stage to GDS, views, defaults, the whole sign-off runs and the project's checks, for release 1.0, the release 1.1 ECO, the release 1.2 grade, its release 1.3 ECO, the two-lane derivative and the power recovery level |
 | `make band-eco eco-finish eco-gds` | the release 1.1 ECO on the release 1.0 layout, in `build/eco/` |
 | `make eco-figures eco-scan-check eco-x-check eco-paths` | the project's checks and worst paths of the ECO layout |
 | `make eco-clock-compare` | the ECO's worst global-route launch clock, stage by stage, against release 1.0's |
@@ -379,7 +459,7 @@ signoff/bsu2.toml` (the two-lane derivative). Where the sign-off command cannot 
 | `make regen-gds regen-design regen-synth` | the release 1.3 ECO on the grade's final layout to its GDS, its sign-off design file and the new RTL synthesized, in `build/bsu150_regen/` |
 | `make regen-figures regen-paths regen-masks regen-scan-check regen-x-check regen-picture` | the project's checks of the ECO layout, its paths and nets before and after, and the mask list against release 1.2 |
 | `make regen-bench regen-bench-old test-regen-eco test-mask-diff` | the new ceiling in the bench, the same bench failing on release 1.2's RTL, the ECO stage stopping on a net wired on Metal5, and the mask list on a moved shape |
-| `make check-final-defs` | the five synthesized netlists and final DEFs against the recorded checksums |
+| `make check-final-defs` | the six layouts' synthesized netlists and final DEFs against the recorded checksums |
 | `make bsu2-gds bsu2-design` | the two-lane derivative to its GDS and sign-off design file, in `build/bsu2/` |
 | `make bsu2-flow-ci bsu2-check-placed bsu2-utilization` | the derivative's floorplan and constraint checks, equivalence and early sign-off; density after repair; starting utilization |
 | `make bsu2-figures bsu2-rc bsu2-skew bsu2-crossings bsu2-read-paths bsu2-margins` | the derivative's figures: hold cells, clock and reset trees, spares, global-route WNS and RC correlation, clock skew, crossings of row L1, macro read paths by stage, stage margins |
@@ -388,6 +468,13 @@ signoff/bsu2.toml` (the two-lane derivative). Where the sign-off command cannot 
 | `make bsu2-branches bsu2-paths bsu2-strict-antenna test-antenna-report` | clock arrival, depth and skew by branch at the clock tree stage and on the final layout; worst paths for the run record; the strict antenna deck on the final GDS and its report reader's bad inputs |
 | `make bsu2-frozen-start` | release 1.0's final layout as a database with its own macro views, the start of the derivative's frozen check |
 | `make bsu2-wait2-invariant bsu2-wait2-invariant-bad bsu2-wait2-proof bsu2-wait2-proof-bad` | the invariant that makes the derivative's surviving mutant redundant, a refuted weaker claim, and the equivalence checker's attempts on the mutant, which give no answer (listed misses) |
+| `make lp-gds lp-design lp-synth` | the power recovery level to its GDS and sign-off design file, in `build/lp/` |
+| `make lp-flow-ci lp-check-placed lp-utilization lp-early` | the level's floorplan, constraints, equivalence of the netlist, placed densities (fails on the two listed bands alone), starting utilization, early sign-off |
+| `make lp-figures lp-branches lp-rc lp-margins lp-paths lp-picture` | the level's figures: hold cells, clock and reset trees, insertion, skew and macro lead, spares, global-route WNS and RC correlation, stage margins, worst paths, layout picture |
+| `make lp-scan-check lp-x-check lp-views lp-check-views lp-strict-antenna` | scan shift and the four-state check on the final netlist, hand-off views read back against release 1.1's abstract and pin order, the strict antenna deck |
+| `make power-groups-1-1 lp-power-placed lp-power-final lp-power-idle test-power-groups` | power by class and register group for release 1.1, the level's placed and final layouts and its frames-stopped run, and the table's bad input |
+| `make lp-rtl-equivalence lp-rtl-equivalence-bad` | the patched RTL against release 1.1's with idle macro pins masked (no answer, a listed miss) and a bad copy that it refutes |
+| `make bsu2-survivor-proofs bsu2-survivor-proofs-bad` | proofs on release 1.0's surviving mutants in the derivative and their refuted wrong claims |
 
 `build/` may be a link to a larger disk. A stage is redone when the content of its inputs changes.
 
@@ -395,13 +482,15 @@ signoff/bsu2.toml` (the two-lane derivative). Where the sign-off command cannot 
 
 | Folder | Content |
 |---|---|
-| `eco/` | the release 1.1 RTL and bench changes and the grade's frame-follow correction of the bench (locked), the release 1.3 RTL and bench changes and the two-lane derivative's, as patches on the released sources |
+| `eco/` | the release 1.1 RTL and bench changes and the grade's frame-follow correction of the bench (locked), the release 1.3 RTL and bench changes, the two-lane derivative's and the power recovery level's clock gates, as patches on the released sources |
 | `tests/lanes2/` | the runner of the two-lane derivative's own bench runs |
 | `tests/regen/` | the runner and make rules of the release 1.3 bench and of its failure on release 1.2's RTL |
 | `tests/mask_diff/` | the mask list's test on a moved shape |
+| `tests/power_groups/` | make rules of the power table and its runs on release 1.1 |
+| `tests/mutant_survivors/` | proofs on release 1.0's surviving mutants in the derivative |
 | `tests/band_load/` | the bank load check's runner, make rules and its bad RTL patch |
 | `tests/band_change/` | the runner and make rules of the frame-follow correction's `band_change` trials, and its bad end |
-| `doc/` | specification (`plan.rst`), interface (`interface.rst`), band change (`band_change.rst`), 150 MHz grade (`speed_grade.rst`), release 1.3 (`regen_eco.rst`), two-lane derivative (`lanes2.rst`), attitude engine (`engine.rst`), integration notes, flow defaults, design review, verification plan |
+| `doc/` | specification (`plan.rst`), interface (`interface.rst`), band change (`band_change.rst`), 150 MHz grade (`speed_grade.rst`), release 1.3 (`regen_eco.rst`), two-lane derivative (`lanes2.rst`), power recovery (`low_power.rst`), attitude engine (`engine.rst`), integration notes, flow defaults, design review, verification plan |
 | `rtl/` | SystemVerilog, one module per file; `bsu.sv` is the top |
 | `model/` | bit-exact reference model of the engine and the lanes, program assembler, filter test |
 | `tb/` | self-checking top-level testbench |
