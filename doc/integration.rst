@@ -747,18 +747,25 @@ edge. The figures come from the final layout of run p3 and its sign-off run p4.
    * - Port
      - Release 1.1, slow (fast)
      - Release 1.5, slow (fast)
-   * - ``clk`` mean insertion
+   * - ``clk`` mean insertion, as in release 1.1's notes (release 1.0's layout)
      - 1.927 ns (0.827 ns)
      - 1.996 ns (0.854 ns)
+   * - ``clk`` mean insertion, release 1.1's final layout (``make eco-figures``)
+     - 1.963 ns (0.842 ns)
+     - 1.996 ns (0.854 ns)
    * - ``clk`` register skew
-     -
-     - 0.326 ns at slow
+     - 0.275 ns (0.156 ns)
+     - 0.326 ns (0.251 ns)
    * - ``hclk`` mean insertion
-     -
-     - 1.016 ns at slow
+     - 0.538 ns (0.227 ns)
+     - 1.016 ns (0.423 ns)
 
-The chip's ``clk`` tree must arrive 0.069 ns earlier at slow and 0.027 ns earlier at fast than for
-release 1.1 to keep the same balance. The macros' clock pins lead their registers by 0.392 to 0.479 ns
+Both columns were measured in the release 1.5 run p5 by the same script on each final layout. The
+chip's ``clk`` tree must arrive 0.069 ns earlier at slow and 0.027 ns earlier at fast than the
+release 1.1 notes ask, to keep the same balance, and its ``hclk`` tree 0.478 ns earlier at slow and
+0.196 ns earlier at fast. The ``hclk`` tree's three levels of buffers became six and seven: the tree builder hangs the three ``hclk`` gates
+(``sg13g2_slgcp_1``, the kit's only gate with a test input, of single drive) at levels 3 to 5 with
+buffers below them, and balances the 54 ungated ``hclk`` registers to their depth. The macros' clock pins lead their registers by 0.392 to 0.479 ns
 at the fast corner, as the views carry.
 
 The power on the workload at the typical corner is 21.63 mW, against 34.46 mW for release 1.1, by

@@ -218,15 +218,19 @@ except where a make target is named. The run record Power recovery: closure hold
      - 0.392 to 0.479 ns
    * - ``clk`` mean insertion, slow (fast) (``make lp-figures``)
      - near release 1.1's
-     - 1.927 ns (0.827 ns)
+     - 1.963 ns (0.842 ns); 1.927 ns (0.827 ns) in its notes
      - 1.996 ns (0.854 ns)
+   * - ``hclk`` mean insertion, slow (fast) (``make lp-figures``)
+     - near release 1.1's
+     - 0.538 ns (0.227 ns)
+     - 1.016 ns (0.423 ns), not kept
    * - static IR drop
      - at most 3%
      - 0.118%
      - 0.125%
-   * - DRC, LVS, antennas
-     - 0, clean, clean
-     - 0, clean, clean
+   * - DRC, LVS, antennas; strict antenna deck (``make lp-strict-antenna``)
+     - 0, clean, clean; not run
+     - 0, clean, clean; 0 items in 31 rules (run p5)
      - 0, clean, clean
    * - frame, worst tracking latency (bench)
      - 512, at most 320 cycles
@@ -247,7 +251,7 @@ except where a make target is named. The run record Power recovery: closure hold
    * - global-route WNS against extraction (``make lp-figures``)
      - within 150 ps
      - 274 ps (missed, listed)
-     - 60 ps
+     - 28 ps against sign-off's slack (run p5), 60 ps against the flow's extraction
    * - global-route net capacitance within 10% (``make lp-rc``)
      - 90% of nets over 100 um
      - 54.1% (missed, listed)
@@ -260,9 +264,14 @@ except where a make target is named. The run record Power recovery: closure hold
 Against release 1.1 the level spends 0.322 ns of setup slack and gains 0.042 ns of hold slack, for
 12.84 mW (37%) less power. The worst setup path runs from the table port's state register to
 ``rsp_data[28]``, and its capture register, behind the new response gate, is clocked 0.39 ns before
-its launch register (``runs/lp_paths.txt``). The ``clk`` tree reaches its registers 0.069 ns later at
-slow and 0.027 ns later at fast than release 1.1's, for which the chip's tree is balanced; that is
-the cost of the tighter skew limit, which keeps the skew and the macros' lead inside their bounds.
+its launch register (``runs/lp_paths.txt``). The ``clk`` tree reaches its registers 0.033 ns later at
+slow and 0.012 ns later at fast than on release 1.1's final layout, and 0.069 ns and 0.027 ns later
+than release 1.1's integration notes, to which the chip's tree is balanced (release 1.1's figures
+measured in run p5). The ``hclk`` tree reaches its registers 0.478 ns later at slow and 0.196 ns
+later at fast: its three levels of buffers became six and seven: the tree builder hangs the three ``hclk`` gates
+(``sg13g2_slgcp_1``, the kit's only gate with a test input, of single drive) at levels 3 to 5 with
+buffers below them, and balances the 54 ungated ``hclk`` registers to their depth. The chip balances to the new figures (integration notes,
+Release 1.5); no run tried to hold ``hclk`` near release 1.1's insertion.
 
 The listed misses stand in ``signoff/pending``: the band densities and the RC correlation, as on the
 grade and release 1.0, and the equivalence of the patched RTL with release 1.1's, which the checker

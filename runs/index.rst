@@ -316,8 +316,86 @@ causes and fixes.
      - 5 edges, 7 tracks
      - 0
      - 1,213,697
+   * - p0 (Power recovery: closure)
+     - release 1.1's function in the level's flow, no power patch; final 35.28 mW
+     -
+     -
+     -
+     -
+     -
+     -
+   * - t1 (Power recovery: closure)
+     - p0's placement, sink clusters on the twofold buffer; clock tree stage only
+     -
+     -
+     -
+     -
+     -
+     -
+   * - p1 (Power recovery: closure)
+     - first version of ``eco/lp.patch``; final 21.66 mW, skew 0.284 ns
+     - +1.17 (flow, extracted)
+     -
+     -
+     -
+     -
+     -
+   * - t2 (Power recovery: closure)
+     - p1's routed database, ECO stage with sizing down; 21.64 mW
+     - +0.75 (flow, extracted)
+     -
+     -
+     -
+     -
+     -
+   * - p2 (Power recovery: closure)
+     - the frozen patch in ``build/lp``, whole sign-off: FAIL on the record alone, skew 0.400 ns
+     - +0.627
+     - 0
+     - +0.133
+     -
+     - 0
+     -
+   * - t4 (Power recovery: closure)
+     - p2's placement, tree skew limit 0.10 ns; skew 0.329 ns
+     -
+     -
+     -
+     -
+     -
+     -
+   * - p3 (Power recovery: closure)
+     - skew limit 0.10 ns, macro advance 0.45 ns; final layout, skew 0.326 ns
+     - +0.380 (flow)
+     - 0
+     - +0.140 (flow)
+     - 80 edges, 142 tracks
+     - 0
+     - 1,524,223
+   * - p4 (Power recovery: closure)
+     - whole sign-off of ``bsu-lp`` with ``--record``: PASS, 21.63 mW
+     - +0.412
+     - 0
+     - +0.136
+     - 80 edges, 142 tracks
+     - 0
+     - 1,524,223
+   * - p5 (Power recovery: closure)
+     - release 1.5: ``make signoff`` from a clean checkout of 2f3cea5, five levels PASS, ``bsu2`` OPEN
+       (mutants), twelve checksums equal
+     - +0.412
+     - 0
+     - +0.136
+     - 80 edges, 142 tracks
+     - 0
+     - 1,524,223
 
 The first route stopped at global route, and its timing is the clock tree stage's, on estimates.
 The channel trial ran on a trial floorplan, which the committed floorplan then took over. The DRC
 column of the sign-off runs is the kit's deck within sign-off (``drc_violations``) together with the
 router's check, both zero.
+
+The runs p0, t1, p1, t2 and t4 ran in scratch folders that were not kept, and their rows give only the
+figures that their record holds. The overflow of runs p3 and p4 counts the global route's gcell edges
+over their adjusted capacity after repair (70 edges and 121 tracks before it); detailed routing ended
+with no violation.

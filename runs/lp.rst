@@ -136,21 +136,28 @@ layout at 0.329 ns. Run p3 takes that limit and aims the macros at 0.45 ns.
      - p2
      - p3
    * - ``clk`` insertion, slow (fast)
-     - 1.927 ns (0.827 ns)
+     - 1.963 ns (0.842 ns)
      - 2.048 ns (0.880 ns)
      - 1.996 ns (0.854 ns)
    * - ``clk`` skew at slow
-     -
+     - 0.275 ns
      - 0.400 ns
      - 0.326 ns
    * - macro lead at fast
-     - 0.35 to 0.45 ns
+     - 0.348 to 0.453 ns
      - 0.324 to 0.407 ns
      - 0.392 to 0.479 ns
-   * - ``hclk`` insertion at slow
-     -
+   * - ``hclk`` insertion, slow (fast)
+     - 0.538 ns (0.227 ns)
      - 0.888 ns
-     - 1.016 ns
+     - 1.016 ns (0.423 ns)
+
+Release 1.1's column is ``make eco-figures`` on its final layout and p3's ``make lp-figures``, both in
+the release run p5 (``reports/clock_tree.txt`` of each build); release 1.1's integration notes give
+1.927 ns (0.827 ns), measured on release 1.0's layout. The ``hclk`` tree's three levels of buffers became six and seven: the tree builder hangs the three ``hclk`` gates
+(``sg13g2_slgcp_1``, the kit's only gate with a test input, of single drive) at levels 3 to 5 with
+buffers below them, and balances the 54 ungated ``hclk`` registers to their depth. No run
+tried to hold ``hclk`` near release 1.1's insertion.
 
 Sizing down
 -----------
@@ -229,6 +236,19 @@ the four lanes' table data to ``rsp_data[28]``, about 5.7 ns of wire-loaded logi
 register, behind the new response gate, is clocked 0.39 ns before its launch register. Setup is
 0.215 ns below run p2's, whose tree was built at the wider skew limit. Against release 1.1 the
 level spends 0.322 ns of setup slack and gains 0.042 ns of hold slack for 12.84 mW (37%) less power.
+
+Release run
+-----------
+
+Run p5 is ``make signoff`` from a clean checkout of commit 2f3cea5 with an empty build folder, in
+169 minutes. It rebuilt p3's layout byte for byte (both checksums of ``runs/final_defs.sha256``) and
+gave **SIGNOFF PASS** for ``bsu-lp`` with 31 passed, lock and record included, beside the five
+earlier levels (group lines in ``runs/release_1_5_signoff.txt``). The power tables of
+``runs/power_release_1_1.txt``, ``runs/power_lp_placed.txt``, ``runs/power_lp_final.txt`` and
+``runs/power_lp_idle.txt`` were written again with the same content. The strict antenna deck found
+0 items in 31 rules on the level's GDS, the views read back, the scan chains shifted and the
+four-state check passed. The global-route WNS lay 28 ps from sign-off's slack. The equivalence
+with release 1.1's RTL again gave no answer, after 1,228 s, and its bad copy was refuted in 228 s.
 
 Not checked
 -----------

@@ -30,8 +30,21 @@ notes, section Release 1.5).
 
 *Routed layout of the power recovery level (run p3), on release 1.1's outline and macro rows.*
 
-**Release 1.5** is stated here by its commit and the run of `make signoff` from a clean checkout of it
-once that run has ended.
+**Release 1.5** is commit 2f3cea5. `make signoff` from a clean checkout of it, with an empty build
+folder and the locked limits beside the clone (run p5, 169 minutes on 15 cores, the levels signed off
+two at a time), built all six layouts and gave **SIGNOFF PASS** for `bsu` (30 passed),
+`bsu-band_eco` (31), `bsu150` (31), `bsu150-regen` (31) and `bsu-lp` (31, lock and record
+included), and **SIGNOFF OPEN** for `bsu2` (30 passed, record included), open only on mutants as
+listed. All twelve synthesized netlists and final DEFs equal `runs/final_defs.sha256`, and every
+figure of this section was reproduced: the recorded sign-off figures within the record check, the
+power tables to the digit, clk skew 0.326 ns, the macros' lead, the scan chains and their shift,
+the four-state check, the views' read-back against release 1.1's abstract and pin order, and the
+strict antenna deck (0 items on both `bsu2` and `bsu-lp`). The make ends with an error only from the
+project's listed misses: the RC correlation on every layout, the release 1.1 ECO's global-route WNS
+correlation, the `bsu2` survivor proof that gave no answer in 1,200 s, and the equivalence of this
+level's RTL with release 1.1's, which again gave no answer (1,228 s; its bad copy was refuted in 228
+s). Group lines of each sign-off log are in `runs/release_1_5_signoff.txt`. Releases 1.0 to 1.3 stay
+signed off, and the derivative stays open on its mutant bar. Later commits change documents only.
 
 **Sign-off.** On the final layout (run p3), the whole `signoff run signoff/bsu_lp.toml --record` gave
 **SIGNOFF PASS**, 30 passed (run p4, figures in `runs/signoff.csv`): 21.63 mW on the workload against
@@ -51,14 +64,15 @@ setup slack and gains 0.042 ns of hold slack for 12.84 mW (37%) less power.
 | setup, func, slow, sign-off (at least +0.30 ns) | +0.734 ns | +0.412 ns |
 | hold, every mode and corner, sign-off (at least +0.05 ns) | +0.094 ns | +0.136 ns |
 | clk skew, slow (bound 0.35 ns) | 0.275 ns | 0.326 ns |
-| clk mean insertion, slow (fast) | 1.927 ns (0.827 ns) | 1.996 ns (0.854 ns) |
+| clk mean insertion, slow (fast) | 1.963 ns (0.842 ns); 1.927 ns (0.827 ns) in its notes | 1.996 ns (0.854 ns) |
+| hclk mean insertion, slow (fast) | 0.538 ns (0.227 ns) | 1.016 ns (0.423 ns) |
 | macros' clock lead at fast | 0.35 to 0.45 ns | 0.392 to 0.479 ns |
 | IR drop (limit 3%) | 0.118% | 0.125% |
 | cells at synthesis | 39,267 | 36,439 |
 | starting utilization (53% within 0.45%) | 53.20% | 53.18% |
 | logic band densities 01, 23 (at most 65%) | 64.7% at most | 66.6%, 67.2% (missed) |
 | registers on scan chains | 8,431 | 8,431 (seven clk chains of 1,163 or 1,164, hclk 289) |
-| DRC, LVS, strict antenna deck | 0, clean, not run | 0, clean, run in the release run |
+| DRC, LVS, strict antenna deck | 0, clean, not run | 0, clean, 0 items (run p5) |
 
 Power by group is sign-off's per-instance power report split by `flow/power_groups.py` (`make
 power-groups-1-1 lp-power-final`, tables in `runs/power_release_1_1.txt` and `runs/power_lp_final.txt`;
@@ -66,13 +80,14 @@ run record Power recovery: closure). The region stage's banks load once a frame 
 their gates; the lane pipelines, which take a token in every cycle of a frame, hold 61% of the
 remaining power. With frames stopped, the project's own figure from the bench's bus run is 11.90 mW
 (`make lp-power-idle`), not a sign-off figure. The chip's `clk` tree must arrive 0.069 ns earlier at
-slow and 0.027 ns earlier at fast than for release 1.1.
+slow and 0.027 ns earlier at fast than release 1.1's notes ask, and its `hclk` tree 0.478 ns and
+0.196 ns earlier (integration notes, section Release 1.5).
 
 Open on the power recovery level (`signoff/pending`):
 
 - The equivalence of the patched RTL with release 1.1's: with the idle macro pins masked alike, the
-  checker gave no answer in 1,355 s (`make lp-rtl-equivalence`, exit 2; its bad copy is found in
-  296 s). Unmasked, it finds the idle macros' address pins different, which the held table copies
+  checker gave no answer in 1,355 s in run p4's time and 1,228 s in run p5 (`make
+  lp-rtl-equivalence`, exit 2; its bad copy is found in 296 s and 228 s). Unmasked, it finds the idle macros' address pins different, which the held table copies
   drive while a macro ignores them.
 - The logic band densities, 66.6% and 67.2% against 65%, as on the grade: release 1.1's function and
   the spare clusters on the outline frozen for release 1.0.
@@ -405,7 +420,10 @@ Known weaknesses:
   macros' read data left free.
 - The power recovery level spends 0.322 ns of release 1.1's setup slack; its worst path ends on a
   register behind the table port's new response gate, clocked 0.39 ns early. Its `clk` skew of 0.326
-  ns lies 24 ps inside the bound, and the tree arrives 0.069 ns later than release 1.1's at slow.
+  ns lies 24 ps inside the bound, and the tree arrives 0.069 ns later at slow than release 1.1's
+  notes give. The `hclk` tree arrives 0.478 ns later at slow (1.016 against 0.538 ns), six and seven
+  cells deep against three, since the tree builder balances the ungated `hclk` registers to the three
+  new gates; no run tried to hold it near release 1.1's.
   Sizing down the cells that setup repair enlarged saved 0.015 mW on run p1's layout. The lane stages
   other than the element stage are not gated, since their tags are valid through each frame. The two
   surviving mutants in the memory-test fail gate's enable need a failing memory, which neither the
