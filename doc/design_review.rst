@@ -610,7 +610,8 @@ requirements, made before its RTL by a reviewer who had no part in the plan.
        1.996 ns at slow and 0.854 ns at fast (run p3), 0.069 ns and 0.027 ns later than release 1.1's
        notes, and 1.016 ns and 0.423 ns of ``hclk`` insertion, 0.478 ns and 0.196 ns later than
        release 1.1's final layout (run p5), since the tree balances the ungated ``hclk`` registers to
-       the three new gates; no run tried to hold ``hclk`` near release 1.1's.
+       the three new gates. Split into copies of at most 8 sinks (trial t5), the gates took ``hclk``
+       to 0.705 ns, but the new placement took ``clk`` skew over its bound; not kept.
        The abstract equals release 1.1's but for the antenna lines.
      - ``make lp-figures`` (insertion by corner), ``make lp-check-views`` (the abstract against
        release 1.1's, pins and order)

@@ -271,7 +271,8 @@ measured in run p5). The ``hclk`` tree reaches its registers 0.478 ns later at s
 later at fast: its three levels of buffers became six and seven: the tree builder hangs the three ``hclk`` gates
 (``sg13g2_slgcp_1``, the kit's only gate with a test input, of single drive) at levels 3 to 5 with
 buffers below them, and balances the 54 ungated ``hclk`` registers to their depth. The chip balances to the new figures (integration notes,
-Release 1.5); no run tried to hold ``hclk`` near release 1.1's insertion.
+Release 1.5). A trial that split the ``hclk`` gates into copies of at most 8 sinks brought ``hclk``
+to 0.705 ns at slow, but moved the ``clk`` tree over its skew bound, and was not kept (trial t5).
 
 The listed misses stand in ``signoff/pending``: the band densities and the RC correlation, as on the
 grade and release 1.0, and the equivalence of the patched RTL with release 1.1's, which the checker

@@ -389,6 +389,15 @@ causes and fixes.
      - 80 edges, 142 tracks
      - 0
      - 1,524,223
+   * - t5 (Power recovery: closure)
+     - copy of p5's build, ``hclk`` gates split into copies of at most 8 sinks; hclk insertion
+       0.705 ns, clk skew 0.366 ns over its bound; not kept
+     - +0.720 (flow)
+     - 0
+     - +0.140 (flow)
+     - 100 edges, 170 tracks
+     - 0
+     - 1,522,349
 
 The first route stopped at global route, and its timing is the clock tree stage's, on estimates.
 The channel trial ran on a trial floorplan, which the committed floorplan then took over. The DRC

@@ -1,9 +1,11 @@
 Power recovery: closure
 =======================
 
-The power recovery level ``bsu-lp`` was laid out five times and a trial stage was run three times. The
-layouts p0 and p1 and the trials ran in scratch folders with the committed scripts of their time; p2
-and p3 are ``make lp-final`` in ``build/lp``. Power is sign-off's power group on the workload at the
+The power recovery level ``bsu-lp`` was laid out four times (p0 to p3), trial stages were run three
+times before the release (t1, t2, t4), and one trial layout after it (t5). The layouts p0 and p1 and
+the trials ran in scratch folders with the committed scripts of their time (t5 with
+``runs/lp_hclk_split.patch``); p2 and p3 are ``make lp-final`` in ``build/lp``, and run p5 rebuilt
+p3 from a clean checkout. Power is sign-off's power group on the workload at the
 typical corner, split by ``flow/power_groups.py``; placed figures are the project's estimate of
 ``flow/power_estimate.tcl`` with the activity that sign-off simulated on the placed netlist, without a
 clock tree.
@@ -39,6 +41,9 @@ clock tree.
    * - p3
      - skew limit 0.10 ns and macro advance 0.45 ns (``flow/settings_lp.tcl``)
      - skew 0.326 ns, macros 0.392 to 0.479 ns ahead at fast, insertion 1.996 ns; the final layout
+   * - t5
+     - a copy of p5's build, the ``hclk`` gates split into copies of at most 8 sinks
+     - ``hclk`` insertion 0.705 ns against 1.016 ns, but ``clk`` skew 0.366 ns over the bound; not kept
 
 Power by group
 --------------
@@ -156,8 +161,18 @@ Release 1.1's column is ``make eco-figures`` on its final layout and p3's ``make
 the release run p5 (``reports/clock_tree.txt`` of each build); release 1.1's integration notes give
 1.927 ns (0.827 ns), measured on release 1.0's layout. The ``hclk`` tree's three levels of buffers became six and seven: the tree builder hangs the three ``hclk`` gates
 (``sg13g2_slgcp_1``, the kit's only gate with a test input, of single drive) at levels 3 to 5 with
-buffers below them, and balances the 54 ungated ``hclk`` registers to their depth. No run
-tried to hold ``hclk`` near release 1.1's insertion.
+buffers below them, and balances the 54 ungated ``hclk`` registers to their depth.
+
+Trial t5, after the release run, took a copy of run p5's build and split the ``hclk`` gates at
+placement into copies of at most 8 sinks (``runs/lp_hclk_split.patch``, not part of the flow): 2,
+4 and 24 copies of the access, read and request FIFO gates. ``hclk`` then reached its registers
+four cells deep, at 0.705 ns at slow and 0.303 ns at fast, against 1.016 and 0.423 ns in run p3 and
+0.538 and 0.227 ns in release 1.1; the tree builder still put a buffer under each copy (23
+sixteenfold and 28 twofold), which is the level that release 1.1 did not have. The changed placement
+also moved the ``clk`` tree, to 2.169 ns of insertion and 0.366 ns of skew at slow, over the bound
+of 0.35 ns, with the flow's final setup at +0.720 ns. The trial was not kept, and release 1.5 keeps
+run p3's ``hclk`` insertion; the next layout would take the split with the ``clk`` tree built
+again to its bound.
 
 Sizing down
 -----------

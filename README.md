@@ -423,7 +423,8 @@ Known weaknesses:
   ns lies 24 ps inside the bound, and the tree arrives 0.069 ns later at slow than release 1.1's
   notes give. The `hclk` tree arrives 0.478 ns later at slow (1.016 against 0.538 ns), six and seven
   cells deep against three, since the tree builder balances the ungated `hclk` registers to the three
-  new gates; no run tried to hold it near release 1.1's.
+  new gates. A trial that split those gates into copies of at most 8 sinks (t5) brought `hclk` to
+  0.705 ns but moved the `clk` tree over its skew bound, and was not kept.
   Sizing down the cells that setup repair enlarged saved 0.015 mW on run p1's layout. The lane stages
   other than the element stage are not gated, since their tags are valid through each frame. The two
   surviving mutants in the memory-test fail gate's enable need a failing memory, which neither the
