@@ -64,8 +64,8 @@ Ports
      - {v1, u1, v0, u0}, signed 16 bits each, held until the next solution
    * - ``mp_held_count[15:0]``
      - out
-     - samples held or replaced while a measurement or covariance program ran,
-       saturating
+     - samples that entered the hold register while a measurement or
+       covariance program ran or that replaced a waiting sample, saturating
 
 The ``imu_*``, ``mp_*`` and ``track_beam`` inputs are captured in port
 registers at the west pins. ``los`` and the parameters are latched in the
@@ -473,8 +473,9 @@ with every program and the temporaries live in each cycle.
 Scheduling
 ----------
 
-The sequencer starts a program when it is idle and the previous program has
-drained, in this order of priority:
+The sequencer fetches one instruction from the ROM per cycle, and an
+instruction issues in the cycle after its fetch. It starts a program when
+it is idle and the previous program has drained, in this order of priority:
 
 #. measurement, when a sample is held;
 #. propagation, when an inertial program has committed since the last
@@ -482,25 +483,42 @@ drained, in this order of priority:
 #. inertial, when an increment is held.
 
 The propagation goes ahead of the next inertial program, so every inertial
-step is propagated exactly once.
+step is propagated exactly once. A program that follows one that ran to its
+end fetches its first instruction six cycles after the last fetch of that
+program.
 
-A sample moves from the port register to a one-deep hold register in the
-next cycle. When a sample is held while an inertial or propagation program
-is still fetching (it has not fetched its commit), that program is
-abandoned: its fetch stops, the instructions already issued finish into
-scratch words, and the measurement program starts in the same cycle.
-Nothing is committed, and the abandoned program runs again later from the
-held increment or the current P. A program that has fetched its commit
-finishes and drains first.
+Port events are timed from the edge that transfers an increment or samples
+``mp_valid``, edge 0, and a fetch after edge n takes the cycle that follows
+edge n. A sample moves from the port register to a one-deep hold register at
+edge 1. An idle engine fetches the first instruction of the inertial program
+after edge 1 and that of the measurement program after edge 2. These cycles
+decide which programs are abandoned and so which dither values each chain
+draws, and with them every bit of the solutions.
+
+An inertial or propagation program whose commit would be fetched after edge
+1 of a sample is abandoned: its fetch stops, the instructions already issued
+finish into scratch words, and the measurement program fetches its first
+instruction after edge 2, as from idle. Nothing is committed, and the
+abandoned program runs again later from the held increment or the current P.
+A program that has fetched its commit by edge 1 finishes and drains first,
+and the measurement program then fetches its first instruction after edge 6
+at the latest.
 
 The measurement and covariance programs are never abandoned. A sample that
-arrives while they run stays in the hold register, and a later one replaces
-it (the newest is kept). Each such sample increments ``mp_held_count``. A
-held sample starts the next measurement program after the drain.
+arrives while they run waits in the hold register until the covariance
+program has drained, and a later sample replaces it, so the newest is kept.
+A sample that arrives in the drain of any program also waits for the drain
+to end, and a second sample in that time replaces it in the same way.
+``mp_held_count`` counts every sample that enters the hold register while
+the measurement or covariance program runs, from the edge that starts the
+measurement program until the covariance program has fetched its last
+instruction, and every sample that replaces a waiting one. A sample that
+only waits for a drain is not counted. A held sample starts the next
+measurement program after the drain.
 
 ``imu_ready`` falls with the edge that transfers an increment and rises with
-the edge at which the inertial program that uses it fetches its commit. The
-increment stays in the port register meanwhile, so an abandoned inertial
+the edge that ends the commit fetch of the inertial program that uses it.
+The increment stays in the port register meanwhile, so an abandoned inertial
 program reruns from it.
 
 On a commit, the scratch bank becomes the current bank. An inertial or
@@ -530,7 +548,7 @@ every offset within an inertial and a propagation program (the
    * - abandon, or wait for a program past its commit to drain
      - 6
      - 6
-     - first measurement issue 4 or 8 cycles after the sample
+     - first measurement issue after edge 3, or after edge 7 behind a drain
    * - measurement update of the error state, two axes
      - 110
      - 86
@@ -571,9 +589,16 @@ The latency bound holds when consecutive monopulse samples are at least
 engine for 255 cycles including its drain, and the corrected frame it starts
 needs 512 cycles to complete before the next measurement solution may abort
 a frame, so the spacing is 512 + 255 rounded up. The model checks this
-spacing with the inertial increments at every phase. Closer samples are
-held and counted in ``mp_held_count``, and their latency is outside the
-bound.
+spacing with the inertial increments at every phase.
+
+A closer sample is held and counted only if it arrives while the
+measurement or covariance program runs (section Scheduling). A measurement
+solution never aborts a frame that a measurement solution started, so one
+that commits while the previous measurement's frame is still being issued
+waits until that frame has issued its last word. Its own frame then follows
+at once, behind the previous ``wt_last``, and the bound does not cover it.
+Samples less than about one frame (512 cycles) apart therefore wait, and in
+a run of them the latency grows by the shortfall with each sample.
 
 Reference model
 ---------------

@@ -89,9 +89,9 @@ which the grid generator added to reach the rails between the two macros of each
 y = 6.93 to 136.71 um in row L0, 332.01 to 597.87 um across rows L1 and L2, and 793.17 to 930.51 um
 in row L3. The straps above cross only the middle one. The cells in the gaps of rows L0 and L3 therefore draw their ``VSS``
 current along the Metal1 rails of the rows beside the macros, which gives the block's worst drop.
-In the 150 MHz grade (run g5) that was 9.46 mV on ``VSS`` against 1.52 mV on ``VDD``. With one feed
-point added on each of the two segments, the same layout read 2.11 mV. A chip strap or tab that
-reaches these segments is recommended but not required by the 3% limit.
+A chip strap or tab that reaches these two segments is recommended. With one feed point added on
+each, release 1.2's layout (run g5) read 2.11 mV on ``VSS`` instead of 9.46 mV, which leaves the chip
+33.89 mV on that rail.
 
 The feed points are generated from the final layout into ``signoff/power_sources.toml`` by
 ``flow/power_sources.py``. A chip grid with its straps elsewhere or at a wider pitch must be
@@ -99,12 +99,59 @@ re-judged by running that script with the chip's pitch and first strap heights a
 sign-off IR check again.
 
 The specification holds the static IR drop to 3% (36 mV) of the 1.2 V supply on each rail. Counted
-from the chip's supply to the block's cells, that budget is shared. The block's part, from the feed
-points to its cells, was 0.114% (1.37 mV) in run r1, which leaves the chip 2.886% (34.63 mV) on each
-rail from its supply to the TopMetal2 straps at the feed points. The block's figure is an estimate,
-because the macros enter the analysis as their abstracts and the drop inside them is not part of it.
-The block's power on the workload at the typical corner was 32.4 mW in run r1. That figure is an
-estimate too, since the macros' part of it comes from the kit's Liberty power tables.
+from the chip's supply to the block's cells, that budget is shared. The chip's share, from its supply
+to the TopMetal2 straps at the feed points, is 36 mV less the block's drop from the feed points to
+its cells, which differs by release and rail. Where a run gives only the worst rail, its figure sets
+the share of both rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Rail
+     - Block's drop
+     - Run
+     - Chip's share
+   * - 1.0
+     - both, from the worst
+     - 1.37 mV (0.114%)
+     - r1
+     - 34.63 mV
+   * - 1.1
+     - both, from the worst
+     - 1.42 mV (0.118%)
+     - e1
+     - 34.58 mV
+   * - 1.2
+     - ``VDD``
+     - 1.52 mV
+     - g5
+     - 34.48 mV
+   * - 1.2
+     - ``VSS``
+     - 9.46 mV (0.788%)
+     - g5
+     - 26.54 mV
+   * - 1.3
+     - both, from the worst (``VSS``)
+     - 9.46 mV (0.79%)
+     - h1
+     - 26.54 mV
+   * - two-lane derivative
+     - both, from the worst
+     - 1.27 mV (0.106%)
+     - d13
+     - 34.73 mV
+   * - 1.5
+     - both, from the worst
+     - 1.50 mV (0.125%)
+     - p4
+     - 34.50 mV
+
+The block's figures are estimates, because the macros enter the analysis as their abstracts and the
+drop inside them is not part of it. The block's power on the workload at the typical corner was
+32.4 mW in run r1. That figure is an estimate too, since the macros' part of it comes from the kit's
+Liberty power tables.
 
 Clocks and resets
 -----------------
@@ -215,8 +262,11 @@ timed as a mode of its own.
 
 The memory test runs at the core clock in functional mode. A rising edge on ``mbist_start`` starts
 March C- on all eight macros, and ``mbist_done`` and ``mbist_fail[7:0]`` give the result, one flag for
-each macro. The chip needs only ``mbist_start``, ``clk`` and the released resets. The host can also
-poll the test through the AHB-Lite port, as the interface specifies.
+each macro. The chip needs only ``mbist_start``, ``clk`` and the released resets. The interrupt also
+needs ``hclk``, because ``IRQ_STATUS.MBIST_DONE`` is set when the fabric sees ``mbist_done`` rise on
+``hclk``. A test that starts and ends while ``hclk`` is stopped may therefore leave it clear, and
+``STATUS`` bit 3 and ``mbist_done`` report such a test. The host can also poll the test through the
+AHB-Lite port, as the interface specifies.
 
 Views
 -----
@@ -646,9 +696,10 @@ Scan is release 1.0's: eight chains from ``scan_in[n]`` to ``scan_out[n]``, chai
 (908 or 909 flops each) and chain 7 on ``hclk`` (289 flops), shifted at 40 ns with ``test_mode`` and
 ``scan_en`` high. Capture patterns must be generated from the derivative's netlist.
 
-A rising edge on ``mbist_start`` runs March C- over the four macros, which takes 5,140 cycles
-(38.6 us). ``mbist_fail`` bits 0 and 1 flag the position memories of lanes 0 and 1 and bits 4 and 5
-their trim memories. Bits 2, 3, 6 and 7 have no macro and read 0, so that the port and ``STATUS``
+A rising edge on ``mbist_start`` runs March C- over the four macros. With the lanes and the table
+port idle, ``mbist_done`` rises 5,144 cycles (38.6 us) after the ``clk`` edge that launches the start.
+``mbist_fail`` bits 0 and 1 flag the position memories of lanes 0 and 1 and bits 4 and 5 their trim
+memories. Bits 2, 3, 6 and 7 have no macro and read 0, so that the port and ``STATUS``
 keep release 1.1's layout of the flags. They are tied to 0 in the netlist, so their outputs have no
 timing arc in the views, and the chip must not time them.
 
@@ -699,8 +750,8 @@ The chip must check these, because the block's sign-off did not:
   density rules were not run on it. Fill and density are to be checked at chip level after fill, over
   the block and the keep-out alike.
 * The insides of the macros, which were the kit's black boxes in the block's DRC and LVS.
-* Static IR drop with the chip's own grid, against the chip's share above, and again for the block if
-  the straps differ from the feed points.
+* Static IR drop with the chip's own grid, against the chip's share for the release and rail in
+  section Power, and again for the block if the straps differ from the feed points.
 * Hold and setup at every port with the chip's clock tree, on the views or flat with the netlist and
   parasitics, and the crossings of the chip's own paths into ``clk`` and ``hclk``.
 * Antenna rules on the nets that cross the block's edge, with the block's pin antenna areas.

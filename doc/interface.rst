@@ -47,10 +47,11 @@ A core reset (``rst_n`` alone) has this effect:
 * Monopulse samples are ignored.
 * The table contents are kept (the memories have no reset), but the host must treat them as unknown
   and reload them, because a write in flight may or may not have landed.
+* A memory test in progress stops without raising ``mbist_done`` and leaves the tables unknown.
 * The fabric side sees the core reset after its synchronizer. From then until it sees the release, an
-  AHB access to the core space receives an ERROR response, ``IRQ_STATUS.CORE_RESET`` is set, and any
-  core access that was waiting for its response ends with ERROR. A response that the core produced
-  before the reset is discarded.
+  AHB access to the core space receives an ERROR response, ``IRQ_STATUS.CORE_RESET`` is set as
+  section `Fabric registers`_ states, and any core access that was waiting for its response ends with
+  ERROR. A response that the core produced before the reset is discarded.
 
 A fabric reset (``hresetn`` alone) has this effect:
 
@@ -61,6 +62,10 @@ A fabric reset (``hresetn`` alone) has this effect:
   waits (``hreadyout`` low) until the clock-crossing FIFOs have been realigned, and is carried out.
 * A request that was already written into the request FIFO may still be executed by the core; its
   response is discarded. The core keeps running on its last parameters and tables.
+* ``IRQ_STATUS.MBIST_DONE`` is set again only by a rise of ``mbist_done`` that the fabric samples out
+  of reset. A memory test that ends while ``hresetn`` is asserted, or in the few ``hclk`` cycles of the
+  synchronizer before it, therefore leaves the flag clear, and ``STATUS`` bit 3 and ``mbist_done``
+  still show the test.
 
 No entry of either FIFO is ever taken twice or taken from a stale pointer. A reset on one side
 first stops the far side from taking entries, on the far side's own clock, and only then are the
@@ -87,8 +92,10 @@ Inertial input
        22 fraction bits (1.0 is 0x400000).
 
 A transfer happens on each rising ``clk`` edge with ``imu_valid`` and ``imu_ready`` both high. The
-source holds ``imu_dq`` stable while ``imu_valid`` is high and ``imu_ready`` low. The unit holds one
-taken quaternion until the inertial program has used it, and keeps ``imu_ready`` low meanwhile.
+source holds ``imu_dq`` stable while ``imu_valid`` is high and ``imu_ready`` low. Whether it keeps
+``imu_valid`` high until the transfer is free, since an offer withdrawn before an edge with
+``imu_ready`` high is never taken. The unit holds one taken quaternion until the inertial program has
+used it, and keeps ``imu_ready`` low meanwhile.
 The nominal rate is 20 kHz (one sample every 6,666 cycles); a faster source is throttled by
 ``imu_ready``.
 
@@ -111,8 +118,9 @@ Monopulse input
 The sample belongs to the beam that ``CTRL.TRACK_BEAM`` names on the edge where it is taken. A sample
 starts the measurement program, which has priority over the other programs (attitude engine
 specification, section Scheduling). A sample that arrives while the measurement or covariance program
-runs is held (one deep, the newest kept) and counted in ``MP_HELD``. It starts the next measurement
-program, and its latency is outside the bound.
+runs is held (one deep, the newest kept) and counted in ``MP_HELD``, and it starts the next
+measurement program. A measurement solution that commits while the previous measurement's frame is
+still in flight waits for that frame's ``wt_last``, and its latency is then outside the bound.
 
 The latency from a sample at the port to the first word of the corrected frame at the east port, with
 ``wt_ready`` high, is at most 320 cycles for every sample that arrives at least the minimum sample
@@ -147,10 +155,11 @@ Weight stream
      - The word is the last of a complete frame.
 
 A word transfers on each rising ``clk`` edge with ``wt_valid`` and ``wt_ready`` both high. While
-``wt_valid`` is high and ``wt_ready`` low, ``wt_data``, ``wt_first`` and ``wt_last`` hold. ``wt_valid``
-never depends combinationally on ``wt_ready``. Every word of a frame is delivered exactly once and in
-order, whatever the pattern of ``wt_ready``, so a stall of any length or a ready that toggles every
-cycle loses or repeats no word.
+``wt_valid`` is high and ``wt_ready`` low, ``wt_valid``, ``wt_data``, ``wt_first`` and ``wt_last`` hold.
+A core reset is the one exception, since it drops ``wt_valid`` (section `Clocks and resets`_).
+``wt_valid`` never depends combinationally on ``wt_ready``. Every word of a frame is delivered exactly
+once and in order, whatever the pattern of ``wt_ready``, so a stall of any length or a ready that
+toggles every cycle loses or repeats no word.
 
 A frame is both beams for all 1,024 elements in 512 words. Word 2i carries beam 0 and word 2i+1 beam 1
 for elements i, 256+i, 512+i and 768+i, in bits 23:0, 47:24, 71:48 and 95:72. With ``wt_ready`` held
@@ -176,10 +185,18 @@ in the lanes' pipeline are still sent, and the new frame starts with ``wt_first`
 solution that arrives during a frame started by an earlier measurement solution waits, and its frame
 starts when the current one has ended with ``wt_last``. Every other event that arrives while a frame
 is in flight is kept as one pending request, and the next frame starts when the current one ends.
-Events that meet while no frame is in flight give one frame. Events that arrive while ``FRAME_EN`` is
-clear are dropped. The regeneration timer restarts at every frame start and at each of its own
-requests, so with ``REGEN`` set a frame starts at most ``REGEN`` cycles after ``FRAME_EN`` is set, even
-when no other event arrives.
+With ``wt_ready`` held high, a frame that follows another at once sends its first word 512 cycles
+after the first word of the frame before (1,024 cycles in the two-lane derivative). Events that meet
+while no frame is in flight give one frame.
+
+Clearing ``FRAME_EN`` lets a frame in flight run on to its end with ``wt_last``. A pending request is
+dropped, and so is every event that arrives while ``FRAME_EN`` is clear.
+
+The regeneration timer restarts at every frame start and at each of its own requests, so with
+``REGEN`` set a frame starts at most ``REGEN`` cycles after ``FRAME_EN`` is set, even when no other
+event arrives. Its count advances in every cycle while ``REGEN`` is not 0. A write to ``REGEN``
+applies at once: the timer requests a frame when its count since the last frame start or its own
+last request reaches the new value, and at once if the count has already passed it.
 
 A frame reads each element's table words when its lane reaches that element. A table write to an
 element and a frame's read of the same element are ordered by the cycle in which each reaches the
@@ -294,7 +311,13 @@ Core-space accesses are carried out one at a time and in order. ``hreadyout`` st
 has answered. An OKAY to a write means that the write has landed in the register or the memory, and
 a read returns the value after every earlier write. A core-space access receives ERROR when the core
 is in reset or a memory test runs, as section `Clocks and resets`_ and section `Memory test`_ say.
-A table load of 3,072 words takes about 0.4 ms.
+A table write from a master that presents the next transfer at once takes eight ``hclk`` cycles
+(160 ns) with ``clk`` at 7.5 ns. The request is pushed one ``hclk`` cycle after its address is taken.
+The core needs nine ``clk`` cycles (67.5 ns) to synchronize the request, decode it, write the macro and
+push the response, which the fabric's synchronizer takes on the fourth ``hclk`` edge after the push,
+and three more ``hclk`` cycles end the transfer. At 6.667 ns the core's part ends by the third edge,
+so a write takes seven cycles (140 ns). A table load of 3,072 words therefore takes about 0.49 ms, or
+0.43 ms in releases 1.2 and 1.3.
 
 Fabric registers
 ~~~~~~~~~~~~~~~~
@@ -322,12 +345,21 @@ Fabric registers
      - ``IRQ_STATUS``
      - RW1C
      - 0x0
-     - Bit 0 ``CORE_RESET``: a core reset has been seen. Bit 1 ``MBIST_DONE``: a memory test has ended.
+     - Bit 0 ``CORE_RESET``: a core reset has begun after the fabric had seen the core running
+       since the fabric's own reset. Neither power-up nor a core reset that is already asserted when
+       ``hresetn`` is released sets it. Bit 1 ``MBIST_DONE``: the fabric has seen ``mbist_done`` rise
+       on ``hclk``. A test that starts and ends while ``hclk`` is stopped may leave it clear, and
+       ``STATUS`` bit 3 and ``mbist_done`` report such a test. A bit that is set in the cycle in which
+       a write of 1 clears it stays set.
    * - 0x0C
      - ``IRQ_ENABLE``
      - RW
      - 0x0
      - Enables for the bits of ``IRQ_STATUS``.
+
+A write to ``ID`` or ``FSTATUS`` is ignored. Offsets 0x10 to 0xFC hold no register, so a write there
+is ignored and a read returns 0. Each of these accesses receives OKAY after the region's one wait
+state.
 
 ``irq`` is a level output on ``hclk``, high while any enabled ``IRQ_STATUS`` bit is set.
 
@@ -399,7 +431,9 @@ answered OKAY (reads return 0).
    * - 0x44
      - ``STATUS``
      - RO
-     - Bit 0 ``FRAME_EN``. Bit 1 frame in flight. Bit 2 memory test running. Bit 3 memory test done.
+     - Bit 0 ``FRAME_EN``. Bit 1 frame in flight, set from a frame's start until its word with
+       ``wt_last`` is taken. An aborted frame holds it only until the abort, although its last words
+       may still leave a stalled port after that. Bit 2 memory test running. Bit 3 memory test done.
        Bits 15:8 memory test fail flags, one for each macro.
    * - 0x48
      - ``FRAME_COUNT``
@@ -408,7 +442,9 @@ answered OKAY (reads return 0).
    * - 0x4C
      - ``MP_HELD``
      - RO
-     - Bits 15:0, monopulse samples that arrived while a measurement or covariance program ran, saturating.
+     - Bits 15:0, monopulse samples that entered the hold register while a measurement or covariance
+       program ran or that replaced a waiting sample, saturating (attitude engine specification,
+       section Scheduling).
    * - 0x50
      - ``ABORT_COUNT``
      - RO
@@ -447,6 +483,13 @@ host receive ERROR from the start until the test ends. Register accesses are car
 macro is held idle for one cycle on each side of each change of its BIST enable, and March C- runs on
 all eight macros in parallel (the four macros of 512 words in the two-lane derivative). The test leaves every table word zero, and the host must reload the
 tables before it sets ``FRAME_EN`` again. A start during a running test is ignored.
+
+With the lanes and the table port idle, ``mbist_done`` rises on the 2,584th ``clk`` edge after the
+edge that launches the rise of ``mbist_start``. The synchronizer, the request to the lanes and the
+idle cycles around the rise of the BIST enable take 7 cycles, the ten passes of March C- over 256
+words 2,560, and the drain of the last compares and the fall of the enable 17. That is 19.4 us at
+7.5 ns and 17.2 us at 6.667 ns. In the two-lane derivative the passes over 512 words make it 5,144
+cycles (38.6 us).
 
 Test ports
 ----------

@@ -57,16 +57,24 @@ lane pushes, so the 512 words of a frame leave on every other cycle.
    * - Frame start to the first word, from idle
      - 14 cycles
      - 16 cycles
+   * - Frame start to the first word, frame that follows another at once
+     - 14 cycles
+     - 15 cycles
    * - Regeneration ceiling
      - 2,666 cycles
      - 2,666 cycles
    * - Memory test
      - eight macros of 256 words
-     - four macros of 512 words, 5,140 cycles (38.6 us)
+     - four macros of 512 words, 5,144 cycles (38.6 us)
 
-A frame that follows another at once starts 1,024 cycles after it, since the last read of a frame
-already fetches the first half of element 0. An abort by a measurement solution costs one empty slot,
-because every word boundary follows a read.
+A frame that follows another at once starts in the cycle after the frame before has issued its last
+word. The last read of a frame already fetches the first half of element 0, so such a frame sends its
+first word one cycle sooner after its start than from idle, and its first word leaves 1,024 cycles
+after that of the frame before. The regeneration timer requests a frame ``REGEN`` cycles after each
+start. With ``REGEN`` at 1,024 or below, timer frames follow each other at once, 1,024 cycles apart,
+and from 1,026 on they start from idle, ``REGEN`` cycles apart. With ``REGEN`` = 1,025, timer frames
+start from idle and at once in turn, so their first words lie 1,024 and 1,026 cycles apart in turn.
+An abort by a measurement solution costs one empty slot, because every word boundary follows a read.
 
 Table port
 ----------
@@ -107,12 +115,15 @@ sample has ended before the next solution commits. With the frame of 1,024 cycle
 of the measurement program, samples must be at least 1,280 cycles (9.6 us) apart, against 768 cycles
 for release 1.1.
 
-A sample that arrives closer waits, as at four lanes. Its frame starts when the frame in flight ends,
-so its latency exceeds the bound by about the shortfall of the spacing, and in a run of such samples
-the latency grows by that shortfall with each sample. The chip must keep the samples 1,280 cycles
-apart. The bench derives the spacing of its counted samples and the trial lengths of its latency and
-band-change runs from the frame length, keeps one run at exactly 1,280 cycles and checks the outcome of
-a run below it (Verification plan, section Two-lane derivative).
+As at four lanes, a closer sample is held and counted only if it arrives while the measurement or
+covariance program runs. A measurement solution that commits while the previous measurement's frame is
+still being issued waits until that frame has issued its last word, and its own frame then follows at
+once, behind the previous ``wt_last``. The bound does not cover such a solution. Samples less than
+about one frame (1,024 cycles) apart therefore wait, and in a run of them the latency grows by the
+shortfall with each sample. The chip must keep the samples 1,280 cycles apart. The bench derives the
+spacing of its counted samples and the trial lengths of its latency and band-change runs from the frame
+length, keeps one run at exactly 1,280 cycles and checks the outcome of a run below it (Verification
+plan, section Two-lane derivative).
 
 Timing
 ------
