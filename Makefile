@@ -90,7 +90,7 @@ signoff:
 	wait $$derivative || status=1; wait $$power || status=1; \
 	tail -n 3 build/signoff_bsu.log build/signoff_bsu_band_eco.log build/signoff_bsu150.log build/signoff_bsu150_regen.log \
 		build/signoff_bsu2.log build/signoff_bsu_lp.log; \
-	$(MAKE) -k figures compare-paths check-views scan-check x-check || status=1; \
+	$(MAKE) -k figures compare-paths check-views test-check-views scan-check x-check || status=1; \
 	$(MAKE) -k eco-figures eco-scan-check eco-x-check || status=1; \
 	$(MAKE) -k grade-figures grade-spares test-grade-spares grade-gating-trial grade-scan-check grade-x-check \
 		band-load-check band-load-check-bad band-load-check-150 band-load-check-150-ratio \

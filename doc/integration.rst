@@ -19,9 +19,14 @@ places no cell and routes no wire there. The layouts of the cells beside it reac
 its west edge (NWell, pSD) and 0.22 um past its south edge (Metal1 rails, Activ, Cont, pSD), and the
 monitor must keep the kit's spacings to those shapes.
 
-The abstract blocks the keep-out on every layer that the block owns, so the chip's router keeps its own
-wires out of it. The chip places the monitor there itself and must accept that overlap with the
-block's outline in its placement checks.
+The abstract leaves the keep-out to the chip from x = 1,468.08 um and y = 922.54 um to the north-east
+corner of the die, with no obstruction and no pin on any layer. Strips of 0.24 um along the keep-out's
+west edge and 0.22 um along its south edge cover the cells' overhang and are obstructed on every layer
+that the block owns. In that corner the chip may place the monitor and route to it on Metal1 to
+TopMetal2, supply included, so a TopMetal2 strap can come down to it through TopVia2 and TopVia1. The
+abstract does not carry the overhang on NWell, Activ and pSD, so the monitor must keep the kit's
+spacings to those shapes itself. The chip must also accept the monitor's overlap with the block's
+outline in its placement checks.
 
 Every signal pin is a 0.20 x 0.72 um shape at the die edge, placed by the floorplan stage on these
 sides:
@@ -318,10 +323,12 @@ inside instead and no leakage, so both are set from the layout and from the powe
 corner. The leakage counts every macro from the kit's Liberty views.
 
 The abstract closes Metal1 to Metal5 over the whole outline, except an opening at each signal pin as
-deep as the pin and one routing pitch to each side of it. It blocks the keep-out on Cont, Via1 to Via4,
-TopVia1, TopMetal1 and Metal1 to Metal5. On TopMetal1 it also keeps the obstructions that the layout
-tool wrote beside the supply stripes, less the stripes themselves. Nothing of the abstract lies on
-TopVia2 or TopMetal2. Each signal pin carries the antenna areas that the layout tool wrote for it.
+deep as the pin and one routing pitch to each side of it, and except the chip's corner of the keep-out
+(section Outline and pins). The 0.24 um and 0.22 um strips of the keep-out are obstructed on Cont,
+Via1 to Via4, TopVia1, TopMetal1 and Metal1 to Metal5. On TopMetal1 the abstract also keeps the
+obstructions that the layout tool wrote beside the supply stripes, less the stripes themselves and the
+chip's corner. Nothing of the abstract lies on TopVia2 or TopMetal2. Each signal pin carries the
+antenna areas that the layout tool wrote for it.
 
 The mode SDC files source ``bsu_common.sdc``, which the views contain, and the sign-off SDC procedures
 (``/opt/signoff/sdc.tcl``), which they do not. The resolved files need neither. Their reference pins
@@ -339,7 +346,8 @@ Read-back
 ---------
 
 ``make check-views`` fails on any miss, and ``make test-check-views`` shows that it rejects an abstract
-that has lost the pin ``wt_last``. On the views of run r1 it gave these results.
+that has lost the pin ``wt_last`` and one that obstructs the chip's corner on Metal3. On the views that
+run v1 wrote from the layout of run r1 it gave these results.
 
 .. list-table::
    :header-rows: 1
@@ -350,10 +358,10 @@ that has lost the pin ``wt_last``. On the views of run r1 it gave these results.
    * - ``bsu.lef``
      - * read by the layout tool
        * outline against the floorplan's core, margins and keep-out
-       * keep-out blocked on every layer of the block
+       * the chip's corner of the keep-out free of obstructions and pins on every layer
        * each signal pin on its floorplan edge and layer
        * supply pins on TopMetal1 alone
-       * Metal1 to Metal5 closed but at the pins
+       * Metal1 to Metal5 closed but at the pins and the chip's corner
        * nothing on TopVia2 or TopMetal2
        * pins against each Liberty view and both netlists, by name and direction
      - * pin access by a chip router
@@ -390,7 +398,7 @@ that has lost the pin ``wt_last``. On the views of run r1 it gave these results.
      - * read into KLayout, with the top cell ``bsu`` alone and its box equal to the abstract's size
        * both macros present as the kit's layouts, as many as the netlist has
        * no shape on TopVia2 or TopMetal2
-       * the keep-out free of shapes but for the cell overhang at its west and south edges
+       * no shape on any layer in the chip's corner of the keep-out
      - * DRC and LVS, which the sign-off of run r1 ran on this GDS with the macros as the kit's black
          boxes
        * density, which was not run
@@ -617,8 +625,9 @@ Outline and pins
 
 The block is 1,648.32 x 1,103.76 um (1.819 mm2) with its origin at the south-west corner. The core is
 1,632.96 x 1,088.64 um and starts at (7.68, 7.56) um. The process-monitor keep-out runs from
-x = 1,313.76 um and y = 824.04 um to the north-east corner of the die, and the abstract blocks it on
-every layer that the block owns, as in release 1.0. Each pin has release 1.0's edge, layer and shape,
+x = 1,313.76 um and y = 824.04 um to the north-east corner of the die. As in release 1.0, the abstract
+leaves it to the chip, here from x = 1,314.00 um and y = 824.26 um, and obstructs the strips along its
+west and south edges. Each pin has release 1.0's edge, layer and shape,
 and along each edge the pins keep release 1.0's order at other positions:
 
 .. list-table::

@@ -62,7 +62,7 @@ bsu2-equiv: bsu2-floorplan
 bsu2-early: bsu2-floorplan $(BSU2_BUILD)/design.json
 	+$(bsu2_make) signoff-early
 bsu2-flow-ci: bsu2-floorplan $(BSU2_BUILD)/design.json
-	+CHECK_LANES=2 $(bsu2_make) check-floorplan check-constraints equiv signoff-early
+	+CHECK_LANES=2 $(bsu2_make) check-floorplan check-constraints test-level-constraints equiv signoff-early
 
 # starting utilization by the project's script, on the stitched design
 bsu2-utilization: bsu2-floorplan
@@ -172,7 +172,7 @@ BSU2_REFERENCE_SOURCES := $(if $(filter $(BSU2_BUILD),$(BSU2_VIEWS_FROM)),$(BSU2
 
 .PHONY: bsu2-views bsu2-check-views test-bsu2-check-views
 
-$(BSU2_VIEW_FILES) &: $(BSU2_VIEW_SOURCES) flow/views.tcl flow/lef_abstract.py $(wildcard constraints/bsu2_*.sdc)
+$(BSU2_VIEW_FILES) &: $(BSU2_VIEW_SOURCES) flow/views.tcl flow/lef_abstract.py flow/views.mk $(wildcard constraints/bsu2_*.sdc)
 	export MACRO_NAMES="$(BSU2_MACROS)" SDC_NAME=bsu2; $(call build_views,$(BSU2_VIEWS_FROM),bsu2)
 bsu2-views: $(BSU2_VIEW_FILES)
 
@@ -238,7 +238,9 @@ test-bsu2-check-views: $(BSU2_VIEW_FILES) $(BSU2_REFERENCE_SOURCES)
 		> $(BSU2_BROKEN_VIEWS)/release_outline.log 2>&1; then echo "release 1.0's outline numbers fit the derivative"; exit 1; fi
 	grep "^MISS bsu.lef: the width 1648.32 um is not the floorplan's core and margins$$" $(BSU2_BROKEN_VIEWS)/release_outline.log \
 		|| { tail -20 $(BSU2_BROKEN_VIEWS)/release_outline.log; echo "the read-back took the derivative's outline without its settings"; exit 1; }
-	@echo "the derivative's read-back rejects the lost pin, the swapped pins, the wider outline, the wrong constant flags and release 1.0's outline"
+
+	export MACRO_NAMES="$(BSU2_MACROS)"; $(call test_blocked_corner,$(BSU2_VIEWS_FROM),$(BSU2_BROKEN_VIEWS),$(BSU2_MACRO_LEFS),$(BSU2_CHECK_OPTIONS))
+	@echo "the derivative's read-back rejects the lost pin, the swapped pins, the wider outline, the wrong constant flags, release 1.0's outline and the blocked corner"
 
 # the kit's antenna deck made stricter
 # The kit's deck passes a gate whose net reaches a diode only through a

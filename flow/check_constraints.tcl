@@ -37,7 +37,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks} {
   }]
 }
 set mode $::env(CHECK_MODE)
-set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/bsu_$mode.sdc"}]
+set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/${sdc_name}_$mode.sdc"}]
 source $sdc
 
 # unconstrained endpoints, ports without delays, unclocked registers, loops

@@ -18,6 +18,8 @@ files.add_argument("--macro-lefs", nargs="+", required=True)
 files.add_argument("--map", required=True, help="the kit's LEF/DEF layer map for KLayout")
 files.add_argument("--cover", nargs="+", required=True, help="layers the abstract must close over the outline")
 files.add_argument("--chip", nargs="+", required=True, help="layers that belong to the chip alone")
+files.add_argument("--halo", type=float, nargs=2, required=True, metavar=("WEST", "SOUTH"),
+                   help="strips along the keep-out's west and south edges that the block may reach into")
 files.add_argument("--corners", nargs="+", required=True)
 files.add_argument("--modes", nargs="+", required=True)
 files.add_argument("--wrapper", required=True, help="netlist written for the timing read-back")
@@ -217,13 +219,19 @@ if args.outline:
 keepout_left = snap(margin_x + numbers["core_width"] * 4 / 5, numbers["site_width"])
 keepout_bottom = margin_y + numbers["core_height"] - snap(numbers["core_height"] / 4, numbers["row_height"])
 keepout = to_box([keepout_left, keepout_bottom, width, height])
-print(f"keep-out {keepout.to_dtype(1 / UNIT)}")
+open_corner = db.Box(keepout.left + round(args.halo[0] * UNIT), keepout.bottom + round(args.halo[1] * UNIT),
+                     keepout.right, keepout.top)
+print(f"keep-out {keepout.to_dtype(1 / UNIT)}, open to the chip {open_corner.to_dtype(1 / UNIT)}")
 
-# keep-out blocked on every layer of the block
+# the chip's corner open on every layer
 for name in owned:
-    region = obstructions.get(name, db.Region())
-    if not (db.Region(keepout) - region).is_empty():
-        miss(f"bsu.lef: the keep-out is not blocked on {name}")
+    inside = obstructions.get(name, db.Region()) & db.Region(open_corner)
+    if not inside.is_empty():
+        miss(f"bsu.lef: obstruction on {name} in the chip's corner, at {inside.bbox().to_dtype(1 / UNIT)}")
+for pin, shapes in pin_shapes.items():
+    for layer, box in shapes:
+        if box.overlaps(open_corner):
+            miss(f"bsu.lef: pin {pin} lies in the chip's corner on {layer}")
 for name in args.chip:
     if name in obstructions:
         miss(f"bsu.lef: obstructions on {name}, which belongs to the chip")
@@ -268,10 +276,10 @@ for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
     if layers_used != {"TopMetal1"}:
         miss(f"bsu.lef: {name} lies on {sorted(layers_used)}, not on TopMetal1 alone")
 
-# Metal1 to Metal5 closed but for the pin openings
+# Metal1 to Metal5 closed but for the pin openings and the chip's corner
 # An opening may reach 1 um around its pin and no further.
 for name in args.cover:
-    open_area = db.Region(outline) - obstructions.get(name, db.Region())
+    open_area = db.Region(outline) - db.Region(open_corner) - obstructions.get(name, db.Region())
     allowed = db.Region()
     for pin, shapes in pin_shapes.items():
         for layer, box in shapes:
@@ -428,9 +436,7 @@ empty = sorted(name for name in placed if layout.cell(name).is_empty() and not n
 if empty:
     miss(f"bsu.gds: empty cells under the top, such as {', '.join(empty[:5])}")
 
-# nothing on the chip's layers, and nothing deep in the keep-out
-# The layouts of the cells beside the keep-out reach 0.24 um past their
-# boundary, so the box is taken 0.5 um in from its west and south edges.
+# nothing on the chip's layers, and nothing in the corner left to the chip
 numbers_of = {}
 for line in read(args.map).splitlines():
     words = line.split()
@@ -441,15 +447,15 @@ for name in args.chip:
         sys.exit(f"check views: {args.map} has no layer {name}")
 chip_numbers = set().union(*(numbers_of[name] for name in args.chip))
 outline_numbers = numbers_of.get("DIEAREA", set())
-deep = db.Box(keepout.left + UNIT // 2, keepout.bottom + UNIT // 2, keepout.right, keepout.top)
-deep = db.DBox(deep.left / UNIT, deep.bottom / UNIT, deep.right / UNIT, deep.top / UNIT).to_itype(layout.dbu)
+chip_corner = db.DBox(open_corner.left / UNIT, open_corner.bottom / UNIT, open_corner.right / UNIT,
+                      open_corner.top / UNIT).to_itype(layout.dbu)
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     if info.layer in chip_numbers and not top.begin_shapes_rec(index).at_end():
         miss(f"bsu.gds: shapes on {info}, a layer of the chip")
     if info.layer in outline_numbers:
         continue
-    if not (db.Region(top.begin_shapes_rec_touching(index, deep)) & db.Region(deep)).is_empty():
+    if not (db.Region(top.begin_shapes_rec_touching(index, chip_corner)) & db.Region(chip_corner)).is_empty():
         miss(f"bsu.gds: shapes on {info} inside the keep-out")
 
 # wrapper for the timing read-back

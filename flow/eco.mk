@@ -63,7 +63,7 @@ eco-design: $(ECO_BUILD)/design.json
 
 # hand-off views of the ECO; the abstract must equal the release's
 ECO_VIEW_FILES := $(call view_files,$(ECO_BUILD))
-$(ECO_VIEW_FILES) &: $(ECO_FINAL) $(ECO_BUILD)/final/bsu_final.gds flow/views.tcl flow/lef_abstract.py $(CONSTRAINTS)
+$(ECO_VIEW_FILES) &: $(ECO_FINAL) $(ECO_BUILD)/final/bsu_final.gds flow/views.tcl flow/lef_abstract.py flow/views.mk $(CONSTRAINTS)
 	$(call build_views,$(ECO_BUILD),bsu)
 views: $(ECO_VIEW_FILES)
 

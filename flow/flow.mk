@@ -44,7 +44,7 @@ FORCE:
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place flow-ci check-floorplan check-placed check-constraints equiv signoff-early picture test-flow-checks FORCE
+.PHONY: synth floorplan place flow-ci check-floorplan check-placed check-constraints equiv signoff-early picture test-flow-checks test-level-constraints FORCE
 
 synth: $(BUILD_DIR)/synth/bsu_synth.v
 floorplan: $(BUILD_DIR)/grid.odb
@@ -127,3 +127,21 @@ test-flow-checks: $(BUILD_DIR)/stitch.odb
 		then echo "the constraint check passed unconstrained ports"; exit 1; fi
 	grep -q "timing set-up is not clean" $(BUILD_DIR)/tests/unconstrained.log || { echo "the constraint check missed the open ports"; exit 1; }
 	@echo "flow checks reject the broken inputs"
+
+# the constraint check must read the level's own SDC: a copy of the
+# constraints in which only this level's functional SDC names a stale port
+LEVEL_CHECK := $(BUILD_DIR)/tests/level_constraints
+test-level-constraints: $(BUILD_DIR)/stitch.odb
+	rm -rf $(LEVEL_CHECK)
+	mkdir -p $(LEVEL_CHECK)/constraints
+	cp constraints/*.sdc $(LEVEL_CHECK)/constraints/
+	mkdir -p $(LEVEL_CHECK)/build
+	ln -s $(CURDIR)/flow $(LEVEL_CHECK)/flow
+	ln -s $(abspath $(BUILD_DIR))/setup $(LEVEL_CHECK)/build/setup
+	echo 'set_output_delay {*}$$core -max 2.7 [get_ports {wt_valid wt_strobe}]' >> $(LEVEL_CHECK)/constraints/$(SDC_NAME)_func.sdc
+	if cd $(LEVEL_CHECK) && BUILD_DIR=build CHECK_DB=$(abspath $(BUILD_DIR))/stitch.odb CHECK_MODE=func \
+		$(LAYOUT) -log check.log flow/check_constraints.tcl > /dev/null 2>&1; \
+		then echo "the constraint check passed $(SDC_NAME)_func.sdc with a stale port name"; exit 1; fi
+	grep -q "get_ports wt_strobe ($(SDC_NAME)_func.sdc)" $(LEVEL_CHECK)/check.log \
+		|| { tail -5 $(LEVEL_CHECK)/check.log; echo "the constraint check did not read $(SDC_NAME)_func.sdc"; exit 1; }
+	@echo "the constraint check reads $(SDC_NAME)_func.sdc and rejects its stale port name"

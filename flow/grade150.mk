@@ -130,7 +130,7 @@ grade-picture: $(GRADE_BUILD)/final/bsu_final.def
 # hand-off views of the grade; the abstract must equal release 1.1's but
 # for each pin's antenna figures, which the router writes from the wiring
 GRADE_VIEW_FILES := $(call view_files,$(GRADE_BUILD))
-$(GRADE_VIEW_FILES) &: $(GRADE_FINAL) $(GRADE_BUILD)/final/bsu_final.gds flow/views.tcl flow/lef_abstract.py \
+$(GRADE_VIEW_FILES) &: $(GRADE_FINAL) $(GRADE_BUILD)/final/bsu_final.gds flow/views.tcl flow/lef_abstract.py flow/views.mk \
 		$(wildcard constraints/bsu150_*.sdc)
 	export SDC_NAME=bsu150; $(call build_views,$(GRADE_BUILD),bsu150)
 views: $(GRADE_VIEW_FILES)

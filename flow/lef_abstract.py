@@ -8,6 +8,8 @@ parser = argparse.ArgumentParser(description="Close the layout tool's abstract o
 parser.add_argument("--lef", required=True, help="abstract as the layout tool wrote it")
 parser.add_argument("--tech", required=True, help="the kit's technology LEF")
 parser.add_argument("--keepout", type=float, nargs=4, required=True, metavar=("X0", "Y0", "X1", "Y1"))
+parser.add_argument("--halo", type=float, nargs=2, required=True, metavar=("WEST", "SOUTH"),
+                    help="strips along the keep-out's west and south edges that the cells beside it reach into")
 parser.add_argument("--cover", nargs="+", required=True, help="layers blocked over the whole outline")
 parser.add_argument("--chip", nargs="+", required=True, help="layers that belong to the chip alone")
 parser.add_argument("--out", required=True)
@@ -68,6 +70,12 @@ for line in lines:
 keepout = to_box(args.keepout)
 if not outline.contains(keepout.p1) or not outline.contains(keepout.p2) or keepout.empty():
     fail(f"the keep-out {args.keepout} is not inside the outline")
+if keepout.right != outline.right or keepout.top != outline.top:
+    fail(f"the keep-out {args.keepout} is not the outline's north-east corner")
+west, south = (round(value * UNIT) for value in args.halo)
+corner = db.Box(keepout.left + west, keepout.bottom + south, keepout.right, keepout.top)
+if west < 0 or south < 0 or corner.empty():
+    fail(f"the halo {args.halo} leaves nothing of the keep-out")
 
 head, pins, obstructions, tail = [], [], [], []
 section = head
@@ -110,7 +118,10 @@ for line in pins:
         if layer in args.chip:
             continue
         shapes_of_pin += 1
-        pin_shapes.setdefault(layer, []).append((pin_name, to_box(words[-4:])))
+        box = to_box(words[-4:])
+        if box.overlaps(corner):
+            fail(f"pin {pin_name} lies in the chip's corner on {layer}")
+        pin_shapes.setdefault(layer, []).append((pin_name, box))
     elif stripped.startswith("POLYGON"):
         fail(f"pin {pin_name} has a polygon, which this script does not take")
     elif stripped == "END" and layer in args.chip:
@@ -149,12 +160,16 @@ def opening(box, pitch):
 
 
 # obstructions
-# Metal1 to Metal5 are closed over the whole outline, the keep-out on every
-# layer that the block owns, and the rest keeps what the block draws.
+# Metal1 to Metal5 are closed over the whole outline and the other layers
+# keep what the block writes. The halo strips are closed on every layer that
+# the block owns and the rest of the keep-out is left to the chip. What the
+# layout writes there is its own blockage of the keep-out, and the read-back
+# of the GDS shows that nothing is drawn in it.
 blocked = {}
 for name in owned:
     region = db.Region(outline) if name in args.cover else written.get(name, db.Region()).dup()
     region.insert(keepout)
+    region -= db.Region(corner)
     for pin, box in pin_shapes.get(name, []):
         if name in args.cover:
             cut = opening(box, pitches[name])

@@ -140,7 +140,7 @@ lp-paths: $(LP_FINAL)
 # antenna figures, which the router writes from the wiring
 .PHONY: lp-views lp-check-views lp-strict-antenna
 LP_VIEW_FILES := $(call view_files,$(LP_BUILD))
-$(LP_VIEW_FILES) &: $(LP_FINAL) $(LP_BUILD)/final/bsu_final.gds flow/views.tcl flow/lef_abstract.py $(wildcard constraints/bsu_*.sdc)
+$(LP_VIEW_FILES) &: $(LP_FINAL) $(LP_BUILD)/final/bsu_final.gds flow/views.tcl flow/lef_abstract.py flow/views.mk $(wildcard constraints/bsu_*.sdc)
 	export SDC_NAME=bsu; $(call build_views,$(LP_BUILD),bsu)
 lp-views: $(LP_VIEW_FILES)
 lp-check-views: $(LP_VIEW_FILES) $(ECO_VIEW_FILES)

@@ -100,7 +100,7 @@ regen-picture: $(REGEN_BUILD)/final/bsu_final.def
 
 # hand-off views of the ECO; the abstract must equal release 1.2's
 REGEN_VIEW_FILES := $(call view_files,$(REGEN_BUILD))
-$(REGEN_VIEW_FILES) &: $(REGEN_FINAL) $(REGEN_BUILD)/final/bsu_final.gds flow/views.tcl flow/lef_abstract.py \
+$(REGEN_VIEW_FILES) &: $(REGEN_FINAL) $(REGEN_BUILD)/final/bsu_final.gds flow/views.tcl flow/lef_abstract.py flow/views.mk \
 		$(wildcard constraints/bsu150_*.sdc)
 	export SDC_NAME=bsu150; $(call build_views,$(REGEN_BUILD),bsu150)
 views: $(REGEN_VIEW_FILES)

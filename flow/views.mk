@@ -14,6 +14,9 @@ TECH_LEF := $(call view,lef,sg13g2_tech.lef)
 MACRO_LEFS := $(foreach macro,$(MACROS),$(call view,lef,$(macro).lef))
 COVERED_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
 CHIP_LAYERS := TopVia2 TopMetal2
+# the cells beside the keep-out reach 0.24 um into it from the west and
+# 0.22 um from the south, so those strips stay with the block
+KEEPOUT_HALO := 0.24 0.22
 
 .PHONY: views check-views test-check-views
 
@@ -32,7 +35,7 @@ build_views = rm -rf $(1)/views $(1)/views_run && \
 		BUILD_DIR=$(1) VIEWS_DIR=$(1)/views VIEWS_SCRATCH=$(1)/views_run VIEW_MODE=$$mode \
 		$(call backend_layout,flow/views.tcl,$(1)/views_run/views_$$mode.log) || exit 1; done && \
 	$(PYTHON_EXE) flow/lef_abstract.py --lef $(1)/views_run/bsu_written.lef --tech $(TECH_LEF) \
-		--keepout $$(cat $(1)/views_run/keepout.txt) --cover $(COVERED_LAYERS) --chip $(CHIP_LAYERS) \
+		--keepout $$(cat $(1)/views_run/keepout.txt) --halo $(KEEPOUT_HALO) --cover $(COVERED_LAYERS) --chip $(CHIP_LAYERS) \
 		--out $(1)/views/bsu.lef && \
 	cp $(1)/final/bsu_final.v $(1)/views/bsu.v && \
 	cp $(1)/final/bsu_final_pg.v $(1)/views/bsu_pg.v && \
@@ -42,7 +45,7 @@ build_views = rm -rf $(1)/views $(1)/views_run && \
 		> $(1)/views/bsu_$(name).sdc &&) \
 	ls -l $(1)/views
 
-$(VIEW_FILES) &: $(VIEW_SOURCES) flow/views.tcl flow/lef_abstract.py $(CONSTRAINTS)
+$(VIEW_FILES) &: $(VIEW_SOURCES) flow/views.tcl flow/lef_abstract.py flow/views.mk $(CONSTRAINTS)
 	$(call build_views,$(BUILD_DIR),bsu)
 
 # read-back of a views folder
@@ -57,7 +60,7 @@ check_session = $(call backend_layout,flow/check_views.tcl,$(1)) || exit 1; \
 	$(if $(2),grep WARNING $(1) | sed 's/^/known: /';) grep '^check views:' $(1)
 check_view_files = $(PYTHON_EXE) flow/check_views.py files --views $(1) --floorplan flow/floorplan.tcl --tech $(TECH_LEF) \
 	--macro-lefs $(or $(3),$(MACRO_LEFS)) --map $(KIT)/libs.tech/klayout/tech/sg13g2.map \
-	--cover $(COVERED_LAYERS) --chip $(CHIP_LAYERS) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
+	--cover $(COVERED_LAYERS) --chip $(CHIP_LAYERS) --halo $(KEEPOUT_HALO) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
 	--wrapper $(2)/views_top.v $(4)
 check_views = mkdir -p $(2) && \
 	$(call check_view_files,$(1),$(2),$(3),$(4)) && \
@@ -72,7 +75,19 @@ check_views = mkdir -p $(2) && \
 check-views: $(VIEW_FILES)
 	$(call check_views,$(VIEWS_DIR),$(VIEWS_SCRATCH)/check)
 
-# the read-back must reject an abstract that lost a pin
+# $(call test_blocked_corner,BUILD,SCRATCH,MACRO_LEFS,OPTIONS) hands the file
+# check the block's abstract with the chip's corner blocked on Metal3
+test_blocked_corner = mkdir -p $(2)/blocked && \
+	for file in $(1)/views/*; do ln -sf $$(realpath $$file) $(2)/blocked/; done && \
+	rm $(2)/blocked/bsu.lef && \
+	awk -v box="$$(cat $(1)/views_run/keepout.txt)" '{ print } /^  OBS$$/ { print "    LAYER Metal3 ;"; print "      RECT " box " ;" }' \
+		$(1)/views/bsu.lef > $(2)/blocked/bsu.lef && \
+	if $(call check_view_files,$(2)/blocked,$(2)/blocked_check,$(3),$(4)) > $(2)/blocked.log 2>&1; \
+		then echo "the read-back passed an abstract that blocks the chip's corner"; exit 1; fi && \
+	grep "^MISS bsu.lef: obstruction on Metal3 in the chip's corner" $(2)/blocked.log \
+		|| { tail -20 $(2)/blocked.log; echo "the read-back missed the blocked corner"; exit 1; }
+
+# the read-back must reject an abstract that lost a pin or blocks the chip's corner
 BROKEN_VIEWS := $(VIEWS_SCRATCH)/broken
 test-check-views: $(VIEW_FILES)
 	rm -rf $(BROKEN_VIEWS)
@@ -85,4 +100,5 @@ test-check-views: $(VIEW_FILES)
 		then echo "the read-back passed an abstract without wt_last"; exit 1; fi
 	grep -q "^MISS bsu_pg.v: port wt_last of the netlist is missing from the LEF$$" $(BROKEN_VIEWS)/check.log \
 		|| { tail -20 $(BROKEN_VIEWS)/check.log; echo "the read-back missed the lost pin"; exit 1; }
-	@echo "the read-back rejects the broken abstract"
+	$(call test_blocked_corner,$(BUILD_DIR),$(BROKEN_VIEWS))
+	@echo "the read-back rejects the abstract without wt_last and the one that blocks the chip's corner"

@@ -398,6 +398,15 @@ causes and fixes.
      - 100 edges, 170 tracks
      - 0
      - 1,522,349
+   * - v1 (Hand-off views: the chip's corner and the level's own constraints)
+     - the six layouts rebuilt from the RTL (twelve checksums equal), the views of every level written
+       with the chip's corner open and read back
+     - unchanged
+     -
+     - unchanged
+     -
+     -
+     - unchanged
 
 The first route stopped at global route, and its timing is the clock tree stage's, on estimates.
 The channel trial ran on a trial floorplan, which the committed floorplan then took over. The DRC

@@ -12,6 +12,27 @@ of four 24-bit weights per frame. It is one flat IHP SG13G2 block with eight SRA
 *Routed layout of release 1.0: four macro rows with logic bands between them, the west channel and the
 gap in each row, and the keep-out in the north-east corner.*
 
+## The chip's corner in the abstracts
+
+The abstract of every release and of the derivative leaves the process monitor's corner of the
+keep-out to the chip, with no obstruction and no pin on any layer. Strips of 0.24 um along the
+keep-out's west edge and 0.22 um along its south edge, where the cells beside it reach in, stay
+obstructed (integration notes, section Outline and pins). Run v1 (run record Hand-off views: the
+chip's corner and the level's own constraints) rebuilt the six layouts from the RTL with all twelve
+checksums equal and wrote every level's views from them. The read-back now requires the corner open on
+every layer and free of GDS shapes, and `make test-check-views test-bsu2-check-views` show it rejecting
+an abstract obstructed there. The chip takes the new `bsu.lef` of its release, and every other view is
+unchanged. A release's own commit still builds the closed abstract, so the chip takes the one built at
+this commit or later. No sign-off configuration reads the abstract, so no sign-off run was repeated.
+
+The constraint check reads each level's own SDC (`bsu2_func.sdc` and `bsu2_shift.sdc` in `make
+bsu2-flow-ci`), and `make test-level-constraints`, part of that target, shows it failing on a stale port
+name in the level's own file. The timing-driven global placement (`flow/global_place.tcl`) still reads
+release 1.0's functional SDC for every level. That file equals the derivative's and the power recovery
+level's in content, but the 150 MHz grade was placed against 7.5 ns instead of its 6.667 ns. Mending
+it would move the cells of releases 1.2 and 1.3, so it is listed and not changed. No chip placement or
+route into the corner was tried with the new abstract.
+
 ## Release 1.5: power recovery
 
 Release 1.5 (`bsu-lp`, specification chapter Power recovery) is release 1.1's function at lower
@@ -464,7 +485,7 @@ as signed off, and, once it passes, from `signoff run signoff/bsu2.toml` (the tw
 | `make bench` | the top-level testbench in both simulators |
 | `make synth floorplan place` | the flow to the placed design, in `build/bsu/` |
 | `make gds` | every stage to the final layout and its GDS |
-| `make views check-views` | the hand-off views, and each read back |
+| `make views check-views test-check-views` | the hand-off views, each read back, and the read-back's bad inputs (a lost pin, the chip's corner obstructed) |
 | `make defaults` | cell lists, layer RC, tracks and stage margins for the blocks that follow |
 | `make figures compare-paths` | the project's own figures of the layout |
 | `make signoff` | every stage to GDS, views, defaults, the whole sign-off runs and the project's checks, for release 1.0, the release 1.1 ECO, the release 1.2 grade, its release 1.3 ECO, the two-lane derivative and the power recovery level |
@@ -480,7 +501,7 @@ as signed off, and, once it passes, from `signoff run signoff/bsu2.toml` (the tw
 | `make regen-bench regen-bench-old test-regen-eco test-mask-diff` | the new ceiling in the bench, the same bench failing on release 1.2's RTL, the ECO stage stopping on a net wired on Metal5, and the mask list on a moved shape |
 | `make check-final-defs` | the six layouts' synthesized netlists and final DEFs against the recorded checksums |
 | `make bsu2-gds bsu2-design` | the two-lane derivative to its GDS and sign-off design file, in `build/bsu2/` |
-| `make bsu2-flow-ci bsu2-check-placed bsu2-utilization` | the derivative's floorplan and constraint checks, equivalence and early sign-off; density after repair; starting utilization |
+| `make bsu2-flow-ci bsu2-check-placed bsu2-utilization` | the derivative's floorplan and constraint checks on its own SDC with a stale-name copy rejected, equivalence and early sign-off; density after repair; starting utilization |
 | `make bsu2-figures bsu2-rc bsu2-skew bsu2-crossings bsu2-read-paths bsu2-margins` | the derivative's figures: hold cells, clock and reset trees, spares, global-route WNS and RC correlation, clock skew, crossings of row L1, macro read paths by stage, stage margins |
 | `make bsu2-bench bsu2-scan-check bsu2-x-check bsu2-pin-order test-bsu2-pin-order bsu2-picture` | the derivative's own bench runs, scan shift, four-state check, release 1.0's pin order and its bad case, layout picture |
 | `make bsu2-views bsu2-check-views test-bsu2-check-views` | the derivative's hand-off views, read back on its outline and release 1.0's pin order, and the read-back's bad inputs |
