@@ -407,6 +407,15 @@ causes and fixes.
      -
      -
      - unchanged
+   * - v2 (Hand-off views: the chip's corner and the level's own constraints)
+     - ``make signoff`` from a clean checkout of c3d484a, five levels PASS, ``bsu2`` OPEN (mutants),
+       twelve checksums equal, every level's views read back with the corner open
+     - unchanged
+     -
+     - unchanged
+     -
+     -
+     - unchanged
 
 The first route stopped at global route, and its timing is the clock tree stage's, on estimates.
 The channel trial ran on a trial floorplan, which the committed floorplan then took over. The DRC

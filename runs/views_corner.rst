@@ -72,8 +72,19 @@ with ``the constraint check passed bsu2_func.sdc with a stale port name``. With 
 reporting no unmatched query and a clean timing set-up.
 
 No sign-off configuration reads the abstract (each reads the synthesized netlist, the final DEF and
-the GDS, and the derivative's frozen check reads release 1.0's final DEF), so no sign-off run was
-repeated.
+the GDS, and the derivative's frozen check reads release 1.0's final DEF).
+
+Run v2
+------
+
+``make signoff`` ran from a clean checkout of c3d484a with an empty build folder in 156 minutes. Every
+sign-off run ended as in run p5: SIGNOFF PASS for ``bsu`` (30), ``bsu-band_eco``, ``bsu150``,
+``bsu150-regen`` and ``bsu-lp`` (31 each), and ``bsu2`` OPEN on mutants alone. The twelve checksums
+were equal, every level's views were read back with the corner open, both read-back tests rejected the
+obstructed corner, and the strict antenna deck found nothing on the derivative's and the power recovery
+level's GDS. The make ended non-zero on the listed misses alone (the RC correlation of every layout,
+the release 1.1 ECO's global-route WNS correlation, ``bsu2-survivor-accumulate`` and
+``lp-rtl-equivalence``, no answer after 1,221 s). The lines are in ``runs/views_corner_signoff.txt``.
 
 Not changed and not checked
 ---------------------------

@@ -23,7 +23,10 @@ checksums equal and wrote every level's views from them. The read-back now requi
 every layer and free of GDS shapes, and `make test-check-views test-bsu2-check-views` show it rejecting
 an abstract obstructed there. The chip takes the new `bsu.lef` of its release, and every other view is
 unchanged. A release's own commit still builds the closed abstract, so the chip takes the one built at
-this commit or later. No sign-off configuration reads the abstract, so no sign-off run was repeated.
+this commit or later. No sign-off configuration reads the abstract. `make signoff` from a clean
+checkout of c3d484a (run v2, 156 minutes) ended as release 1.5's run p5 did: SIGNOFF PASS for the five
+signed-off levels, the derivative OPEN on mutants alone, twelve checksums equal, and a non-zero exit on
+the listed misses alone.
 
 The constraint check reads each level's own SDC (`bsu2_func.sdc` and `bsu2_shift.sdc` in `make
 bsu2-flow-ci`), and `make test-level-constraints`, part of that target, shows it failing on a stale port
