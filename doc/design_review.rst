@@ -486,9 +486,9 @@ requirements, made before its RTL by a reviewer who had no part in the plan.
        cycles after its sample and the latency grows by 256 cycles a sample. The inherited latency
        trials and ``band_change`` break the bound for the same reason.
      - serious
-     - The derivative's minimum sample spacing is 1,280 cycles (9.6 us), stated in its specification,
-       the interface and the integration notes with the outcome for closer samples. The bench derives
-       its sample spacing and trial lengths from the measured frame length.
+     - The derivative's minimum sample spacing is 1,280 cycles (9.6 us), stated in its specification
+       with the outcome for closer samples, and in the interface and the integration notes. The bench
+       derives its sample spacing and trial lengths from the measured frame length.
      - ``make bsu2-bench``: 12 samples 1,280 cycles apart within 199 to 205 cycles, four samples 768
        cycles apart at 199, 455, 711 and 967 cycles; sign-off goal of 320 cycles on ``bsu2`` (run d2,
        201 cycles)

@@ -598,7 +598,8 @@ that commits while the previous measurement's frame is still being issued
 waits until that frame has issued its last word. Its own frame then follows
 at once, behind the previous ``wt_last``, and the bound does not cover it.
 Samples less than about one frame (512 cycles) apart therefore wait, and in
-a run of them the latency grows by the shortfall with each sample.
+a run of them each latency exceeds the one before by the amount that the
+spacing falls short of the frame.
 
 Reference model
 ---------------

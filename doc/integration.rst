@@ -713,9 +713,8 @@ keep release 1.1's layout of the flags. They are tied to 0 in the netlist, so th
 timing arc in the views, and the chip must not time them.
 
 A frame takes 1,024 cycles with ``wt_ready`` high. The chip must keep monopulse samples at least 1,280
-cycles (9.6 us) apart for the tracking latency bound of 320 cycles: a closer sample waits for the
-frame that the previous measurement started, and its latency grows with each such sample by the
-shortfall of the spacing.
+cycles (9.6 us) apart for the tracking latency bound of 320 cycles. What closer samples do is stated
+in the specification, chapter Two-lane derivative, section Monopulse sample spacing.
 
 Views
 ~~~~~

@@ -119,15 +119,15 @@ The sample belongs to the beam that ``CTRL.TRACK_BEAM`` names on the edge where 
 starts the measurement program, which has priority over the other programs (attitude engine
 specification, section Scheduling). A sample that arrives while the measurement or covariance program
 runs is held (one deep, the newest kept) and counted in ``MP_HELD``, and it starts the next
-measurement program. A measurement solution that commits while the previous measurement's frame is
-still in flight waits for that frame's ``wt_last``, and its latency is then outside the bound.
+measurement program.
 
 The latency from a sample at the port to the first word of the corrected frame at the east port, with
 ``wt_ready`` high, is at most 320 cycles for every sample that arrives at least the minimum sample
-spacing after the previous one. The minimum spacing, and the worst-case latency, are given in the
-attitude engine specification, section Latency. The two-lane derivative's frame of 1,024 cycles raises
-the minimum spacing from 768 to 1,280 cycles (9.6 us), as its specification (Two-lane derivative,
-section Monopulse sample spacing) states with the outcome for closer samples.
+spacing after the previous one. The minimum spacing and what closer samples do are given in the
+attitude engine specification, section Sample spacing, and the worst-case latency in its section
+Latency. The two-lane derivative's frame of 1,024 cycles raises the minimum spacing from 768 to 1,280
+cycles (9.6 us), as its specification (Two-lane derivative, section Monopulse sample spacing) states
+with the outcome for closer samples.
 
 Weight stream
 -------------

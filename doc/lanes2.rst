@@ -115,12 +115,11 @@ sample has ended before the next solution commits. With the frame of 1,024 cycle
 of the measurement program, samples must be at least 1,280 cycles (9.6 us) apart, against 768 cycles
 for release 1.1.
 
-As at four lanes, a closer sample is held and counted only if it arrives while the measurement or
-covariance program runs. A measurement solution that commits while the previous measurement's frame is
-still being issued waits until that frame has issued its last word, and its own frame then follows at
-once, behind the previous ``wt_last``. The bound does not cover such a solution. Samples less than
-about one frame (1,024 cycles) apart therefore wait, and in a run of them the latency grows by the
-shortfall with each sample. The chip must keep the samples 1,280 cycles apart. The bench derives the
+Closer samples follow the rule of the attitude engine specification, section Sample spacing, as at
+four lanes, and the bound does not cover a solution that waits. At two lanes, samples less than about
+one frame (1,024 cycles) apart wait, and in a run of them each latency exceeds the one before by the
+amount that the spacing falls short of 1,024 cycles; samples from about 1,024 to 1,280 cycles apart do
+not wait. The chip must keep the samples 1,280 cycles apart. The bench derives the
 spacing of its counted samples and the trial lengths of its latency and band-change runs from the frame
 length, keeps one run at exactly 1,280 cycles and checks the outcome of a run below it (Verification
 plan, section Two-lane derivative).
